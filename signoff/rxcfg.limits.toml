@@ -98,3 +98,10 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.98
 max = 2.02
+
+# Outline at RTL freeze: 266.98 um x 133.38 um, which gives 62% starting
+# utilization; the window allows a last placement-grid adjustment only.
+[[goal]]
+figure = "die_area_um2"
+min = 35250
+max = 35970
