@@ -149,22 +149,9 @@ symbol            63:62   0
                   35:15   bit offset
                   56:36   bit count
                   61:58   symbol index
-TB, first word    63:62   1
-                  61      0
-                  20:0    TBS
-                  28:21   C
-                  37:29   Zc
-                  38      base graph 2
-                  52:39   K
-                  55:53   Qm / 2
-                  57:56   layers minus 1
-                  59:58   rv
-TB, second word   63:62   1
-                  61      1
-                  14:0    N_cb
-                  35:15   G
-                  36      limited buffer applied
-                  40:37   slot tag
+TB header word    63:62   1
+                  61:60   header word index, 0 to 3
+                  45:0    header macro word of that index
 code block        63:62   2
                   20:0    E
                   35:21   k0
@@ -173,9 +160,18 @@ code block        63:62   2
 ================= ======= ====================================================
 
 Fields not listed are 0. Qm fields hold Qm / 2 (1 QPSK, 2 16QAM, 3 64QAM,
-4 256QAM), because Qm = 8 does not fit three bits. The same words stand in the descriptor macro: symbol
-descriptors at addresses 0 to 13, code-block descriptors from address 14, and
-the TB words at 254 and 255.
+4 256QAM), because Qm = 8 does not fit three bits.
+
+Symbol and code-block descriptors stand in the descriptor macro as
+they are sent: symbol descriptors at addresses 0 to 13 and code-block
+descriptors from address 14 to 253. Addresses 254 and 255 are not written. TB
+header words come from the header macro.
+
+For a strobe sampled at edge t, the symbol descriptor is sampled downstream at
+edge t + 8. At symbol 0 the bus is idle at t + 9, carries TB header words 0 to
+3 at t + 10 to t + 13, and code-block descriptors follow from t + 14. At every
+other symbol the code-block descriptors follow from t + 9. The code-block
+descriptors of a burst come in consecutive cycles.
 
 Header macro
 ------------

@@ -99,7 +99,7 @@ unit               work                                   writes
                    segmentation, G, scrambling seed,
                    per-symbol bit offsets
 ``rxcfg_ratematch`` E, k0 and LLR offset of each code     descriptor macro
-                   block; symbol and TB descriptors
+                   block; symbol descriptors
 ``rxcfg_remap``    W PRBs a cycle classified, data REs    RE-map macro
                    totalled per symbol
 ================== ====================================== ====================
@@ -328,14 +328,24 @@ demapper   RE map                9 beats of 128 bits, one every second cycle:
 descrambler header               2 beats of 48 bits in consecutive cycles:
                                  the seed, then the symbol's bit offset and
                                  bit count
-LDPC       descriptors           the symbol descriptor; at symbol 0 the two TB
-                                 descriptor words; then each code-block
-                                 descriptor not sent yet in this slot whose
-                                 LLR offset is below the end of symbol l
-                                 (bit offset plus bit count)
+LDPC       descriptors, header   the symbol descriptor; at symbol 0, after one
+                                 idle cycle, the four TB header words; then
+                                 each code-block descriptor not sent yet in
+                                 this slot whose LLR offset is below the end of
+                                 symbol l (bit offset plus bit count)
 ========== ===================== ============================================
 
-Each bus reads its own macro, so the three never contend for a port. The first
+The TB header and the scrambling seed are kept once, in the header macro, and
+the descriptor macro holds only the symbol and code-block descriptors. The
+demapper bus reads the RE map and the descrambler bus reads the header macro.
+The LDPC bus reads the descriptor macro, except for the TB header words, which
+it takes from the header macro after the descrambler's two reads. At symbol 0
+the header macro is therefore read in six consecutive cycles (the seed, the
+symbol's offset word, then TB header words 0 to 3), and the LDPC bus is idle for
+one cycle between the symbol descriptor and the first TB header word. No two
+reads ever contend for a port.
+
+The first
 beat of every bus of every lane leaves the block exactly 8 cycles after the
 strobe: the strobe is sampled at the west port at clock edge t, and the first
 beats are on the east ports in the cycle after edge t + 7, where the downstream
@@ -462,8 +472,8 @@ macro                   kit cell         per lane contents
 ======================= ================ ======== ==========================================
 RE map (A and B)        fakeram_256x64   2        16 PRBs of 4 bits a word, 18 words a
                                                   symbol, 252 words for 14 symbols
-descriptors (A and B)   fakeram_256x64   2        14 symbol descriptors, up to 240 code-block
-                                                  descriptors, 2 TB descriptor words
+descriptors (A and B)   fakeram_256x64   2        14 symbol descriptors and up to 240
+                                                  code-block descriptors
 header (A and B)        fakeram_32x46    2        4 TB header words, the seed, and one word
                                                   for each symbol's bit offset and count
 ======================= ================ ======== ==========================================
