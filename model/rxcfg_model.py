@@ -15,11 +15,11 @@ WORDS_PER_SYMBOL = 18
 REMAP_WORDS = SYMBOLS * WORDS_PER_SYMBOL
 DESC_CB_BASE = 14
 MAX_CB = 240
-DESC_TB0 = 254
-DESC_TB1 = 255
+HDR_TB_WORDS = 4
 HDR_SEED = 4
 HDR_SYMBOL_BASE = 8
 LDPC_WORDS_PER_SYMBOL = 32
+STROBE_LATENCY = 8
 
 RE_UNALLOCATED = 0
 RE_DATA = 1
@@ -659,17 +659,11 @@ def symbol_descriptor(result, l):
         (l, 58, 4), (LDPC_SYMBOL, 62, 2)))
 
 
-def tb_descriptors(result):
-    grant, plan = result.grant, result.plan
-    first = pack((
-        (result.tbs, 0, 21), (result.c, 21, 8), (result.zc, 29, 9),
-        (int(result.bg == 2), 38, 1), (result.k, 39, 14),
-        (qm_field(plan.qm), 53, 3), (grant.layers_m1, 56, 2),
-        (grant.rv, 58, 2), (0, 61, 1), (LDPC_TB, 62, 2)))
-    second = pack((
-        (result.n_cb, 0, 15), (result.g, 15, 21), (result.lbrm_applied, 36, 1),
-        (grant.slot, 37, 4), (1, 61, 1), (LDPC_TB, 62, 2)))
-    return first, second
+def tb_header_descriptors(result):
+    """The four TB header words as the LDPC bus carries them at symbol 0."""
+    header = header_words(result)
+    return [pack(((header[i], 0, 46), (i, 60, 2), (LDPC_TB, 62, 2)))
+            for i in range(HDR_TB_WORDS)]
 
 
 def code_block_descriptor(result, j):
@@ -685,7 +679,6 @@ def descriptor_words(result):
     words = {l: symbol_descriptor(result, l) for l in range(SYMBOLS)}
     for j in range(result.c):
         words[DESC_CB_BASE + j] = code_block_descriptor(result, j)
-    words[DESC_TB0], words[DESC_TB1] = tb_descriptors(result)
     return words
 
 
@@ -717,7 +710,7 @@ def stream_slot(result, remap=None):
     for l in range(SYMBOLS):
         ldpc = [descriptors[l]]
         if l == 0:
-            ldpc += [descriptors[DESC_TB0], descriptors[DESC_TB1]]
+            ldpc += tb_header_descriptors(result)
         symbol_end = result.symbol_offset[l] + result.symbol_bits[l]
         while next_cb < result.c and result.llr_offset[next_cb] < symbol_end:
             ldpc.append(descriptors[DESC_CB_BASE + next_cb])
@@ -725,6 +718,15 @@ def stream_slot(result, remap=None):
         bursts.append((demapper_beats(remap, l),
                        descrambler_beats(result, l), ldpc))
     return bursts
+
+
+def ldpc_word_cycle(l, k):
+    """Cycles from the strobe to the downstream edge that samples LDPC word k
+    of symbol l. At symbol 0 the bus idles for one cycle after the symbol
+    descriptor, while the header macro serves the descrambler."""
+    if k == 0 or l != 0:
+        return STROBE_LATENCY + k
+    return STROBE_LATENCY + 1 + k
 
 
 # Checks

@@ -376,10 +376,17 @@ class Formats(unittest.TestCase):
         self.assertEqual(152, m.bits(header[0], 21, 8))
         self.assertEqual(4, m.bits(header[0], 39, 3))
         self.assertEqual(0x7FFF83FF, header[m.HDR_SEED])
+        self.assertEqual(8448, m.bits(header[1], 0, 14))
         descriptors = m.descriptor_words(result)
-        tb0 = descriptors[m.DESC_TB0]
-        self.assertEqual((1, 0), (m.bits(tb0, 62, 2), m.bits(tb0, 61, 1)))
-        self.assertEqual(8448, m.bits(tb0, 39, 14))
+        self.assertEqual(m.DESC_CB_BASE + 152, len(descriptors))
+        self.assertNotIn(254, descriptors)
+        self.assertNotIn(255, descriptors)
+        tb = m.tb_header_descriptors(result)
+        self.assertEqual([(1, i) for i in range(4)],
+                         [(m.bits(w, 62, 2), m.bits(w, 60, 2)) for w in tb])
+        self.assertEqual([header[i] for i in range(4)],
+                         [m.bits(w, 0, 46) for w in tb])
+        self.assertEqual(0, m.bits(tb[3], 46, 14))
         last = descriptors[m.DESC_CB_BASE + 151]
         self.assertEqual((2, 1, 9408), (m.bits(last, 62, 2),
                                         m.bits(last, 57, 1),
@@ -421,7 +428,14 @@ class Streaming(unittest.TestCase):
             self.assertEqual((0, l), (m.bits(ldpc[0], 62, 2),
                                       m.bits(ldpc[0], 58, 4)))
             tb_words = [w for w in ldpc if m.bits(w, 62, 2) == m.LDPC_TB]
-            self.assertEqual(2 if l == 0 else 0, len(tb_words))
+            if l == 0:
+                header = m.header_words(result)
+                self.assertEqual(tb_words, ldpc[1:5])
+                self.assertEqual(
+                    [(i, header[i]) for i in range(4)],
+                    [(m.bits(w, 60, 2), m.bits(w, 0, 46)) for w in tb_words])
+            else:
+                self.assertEqual([], tb_words)
             symbol_end = result.symbol_offset[l] + result.symbol_bits[l]
             for word in ldpc:
                 if m.bits(word, 62, 2) == m.LDPC_CB:
@@ -444,8 +458,14 @@ class Streaming(unittest.TestCase):
         grant = m.Grant(prb_start=100, prb_count=37, sym_start=2,
                         sym_count=10, mcs=20, layers_m1=1, rv=1)
         bursts = self.check_slot(m.compute(grant, settings))
-        self.assertEqual(3, len(bursts[0][2]))
+        self.assertEqual(5, len(bursts[0][2]))
         self.assertEqual(1, len(bursts[13][2]))
+
+    def test_ldpc_timing(self):
+        self.assertEqual([8, 10, 11, 12, 13, 14, 15],
+                         [m.ldpc_word_cycle(0, k) for k in range(7)])
+        self.assertEqual([8, 9, 10, 11],
+                         [m.ldpc_word_cycle(5, k) for k in range(4)])
 
     def test_demapper_beat_pairs_words(self):
         result = m.compute(R1_GRANT, R1_SETTINGS)
