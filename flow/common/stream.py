@@ -49,7 +49,12 @@ if missing:
     print("stream: no layout for " + " ".join(sorted(missing)))
     sys.exit(1)
 
+# No dates in the library and cell headers, and the design's own library
+# name in place of the last cell library read, so that the same DEF always
+# streams the same bytes
 save = pya.SaveLayoutOptions()
 save.select_cell(top.cell_index())
+save.gds2_write_timestamps = False
+save.gds2_libname = top.name
 layout.write(out, save)
 print("stream: wrote %s with %d cells under %s" % (out, len(used), top.name))
