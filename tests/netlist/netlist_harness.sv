@@ -310,6 +310,9 @@ module netlist_harness;
   logic [63:0] vec_ldpc [MAX_VECTORS*SYMBOLS*LDPC_WORDS];
   logic [31:0] vec_ldpc_count [MAX_VECTORS*SYMBOLS];
 
+  int tb_words;
+  bit tb_header_words;
+
   task automatic load_vectors();
     string base;
     if (!$value$plusargs("vectors=%s", base))
@@ -328,13 +331,36 @@ module netlist_harness;
     $readmemh({base, "expect_ldpc.memh"}, vec_ldpc);
     $readmemh({base, "expect_ldpc_count.memh"}, vec_ldpc_count);
 
-    // The slot tag sits in the symbol trailer and in the second TB word. Their
-    // positions are confirmed on every vector, since the benches rewrite the tag.
+    // Vector sets from before the header-word change carry two TB descriptor
+    // words at symbol 0, and later ones four TB header words. The set decides
+    // which form the buses are held to, so a netlist of either form runs
+    // against vectors of its own.
+    tb_words = -1;
+    for (int g = 0; g < vec_count; g++) begin
+      int count;
+      if ($isunknown(vec_grants[g]) || $isunknown(vec_info[4*g]))
+        abort($sformatf("vector %0d not readable", g));
+      if (vec_info[4*g][0])
+        continue;
+      count = 0;
+      for (int k = 0; k < vec_ldpc_count[SYMBOLS*g]; k++)
+        if (vec_ldpc[SYMBOLS*g*LDPC_WORDS + k][63:62] == LDPC_TB)
+          count++;
+      if (count != 2 && count != 4)
+        abort($sformatf("vector %0d: %0d TB words at symbol 0, expected 2 or 4", g, count));
+      if (tb_words >= 0 && count != tb_words)
+        abort($sformatf("vector %0d: %0d TB words at symbol 0, earlier vectors %0d", g, count, tb_words));
+      tb_words = count;
+    end
+    tb_header_words = tb_words == 4;
+    $display("vectors: %0d grants, %s at symbol 0", vec_count,
+             tb_header_words ? "TB header words 0 to 3 after one idle cycle" : "two TB descriptor words");
+
+    // The benches rewrite the slot tag, so its place is confirmed on every vector
     for (int g = 0; g < vec_count; g++) begin
       grant_t record;
+      int index;
       record = vec_grants[g];
-      if ($isunknown(record) || $isunknown(vec_info[4*g]))
-        abort($sformatf("vector %0d not readable", g));
       if (vec_info[4*g][0])
         continue;
       for (int l = 0; l < SYMBOLS; l++) begin
@@ -343,19 +369,38 @@ module netlist_harness;
         if (beat[87:84] !== record.slot)
           abort($sformatf("vector %0d symbol %0d: no slot tag in the trailer", g, l));
       end
-      if (find_tb1(g) < 0 || vec_ldpc[find_tb1(g)][40:37] !== record.slot)
-        abort($sformatf("vector %0d: no slot tag in the second TB word", g));
+      index = find_tag_word(g);
+      if (index < 0 || slot_tag(vec_ldpc[index]) !== record.slot)
+        abort($sformatf("vector %0d: no slot tag in %s", g,
+                        tb_header_words ? "TB header word 3" : "the second TB word"));
     end
   endtask
 
-  function automatic int find_tb1(int g);
-    for (int k = 0; k < vec_ldpc_count[SYMBOLS*g]; k++) begin
-      logic [63:0] word;
-      word = vec_ldpc[SYMBOLS*g*LDPC_WORDS + k];
-      if (word[63:62] == LDPC_TB && word[61])
+  // Slot tag on the LDPC bus: bits 7:4 of TB header word 3, or bits 40:37 of
+  // the second TB descriptor word in the older form
+  function automatic bit is_tag_word(logic [63:0] word);
+    if (word[63:62] != LDPC_TB)
+      return 0;
+    return tb_header_words ? word[61:60] == 2'd3 : word[61];
+  endfunction
+
+  function automatic logic [3:0] slot_tag(logic [63:0] word);
+    return tb_header_words ? word[7:4] : word[40:37];
+  endfunction
+
+  function automatic int find_tag_word(int g);
+    for (int k = 0; k < vec_ldpc_count[SYMBOLS*g]; k++)
+      if (is_tag_word(vec_ldpc[SYMBOLS*g*LDPC_WORDS + k]))
         return SYMBOLS*g*LDPC_WORDS + k;
-    end
     return -1;
+  endfunction
+
+  // Cycles from the strobe to the edge that samples LDPC word k. The words
+  // come one a cycle, but for the idle cycle before the TB header words.
+  function automatic int ldpc_delay(int symbol, int k);
+    if (tb_header_words && symbol == 0 && k > 0)
+      return STROBE_LATENCY + 1 + k;
+    return STROBE_LATENCY + k;
   endfunction
 
   function automatic logic [127:0] vector_record(int g, int lane, int tag);
@@ -377,8 +422,12 @@ module netlist_harness;
   function automatic logic [63:0] expect_ldpc(int g, int symbol, int k, int tag);
     logic [63:0] word;
     word = vec_ldpc[(SYMBOLS*g + symbol)*LDPC_WORDS + k];
-    if (word[63:62] == LDPC_TB && word[61])
-      word[40:37] = tag[3:0];
+    if (is_tag_word(word)) begin
+      if (tb_header_words)
+        word[7:4] = tag[3:0];
+      else
+        word[40:37] = tag[3:0];
+    end
     return word;
   endfunction
 
@@ -518,6 +567,10 @@ module netlist_harness;
           dscr_seen[l]++;
         end
         if (ldpc_valid[l] === 1'b1) begin
+          if (b.vector >= 0 && ldpc_seen[l] > 0 && cycle + 1 - b.start != ldpc_delay(b.symbol, ldpc_seen[l]))
+            fail($sformatf("lane %0d slot %0d symbol %0d: LDPC word %0d %0d cycles after the strobe, expected %0d",
+                           l, b.tag, b.symbol, ldpc_seen[l], cycle + 1 - b.start,
+                           ldpc_delay(b.symbol, ldpc_seen[l])));
           take_beat(l, "ldpc", ldpc_seen[l],
                     b.vector < 0 ? 0 : int'(vec_ldpc_count[SYMBOLS*b.vector + b.symbol]),
                     128'(ldpc_data[64*l +: 64]),
