@@ -114,12 +114,13 @@ closed-form data-RE counts with ``plan_valid``, then the transport-block
 results (TBS, C, K, Zc, base graph, N, G, Qm, layers, per-symbol bit offsets and
 counts) with ``tb_valid``. It writes the header macro words 0 to 4 and 8 to 21
 through ``hdr_we``, ``hdr_addr[4:0]``, ``hdr_wdata[45:0]`` and ends with
-``done``.
+``done``. Words 0 to 3 are the TB header, which the LDPC bus carries at symbol
+0, and no other macro holds a copy of them.
 
 ``rxcfg_ratematch`` starts on ``tb_valid``. It writes the descriptor macro
 through ``desc_we``, ``desc_addr[7:0]``, ``desc_wdata[63:0]``: the 14 symbol
-descriptors first, then the code-block descriptors, then the two TB words, one
-word a cycle, and ends with ``done``.
+descriptors first, then the code-block descriptors, one word a cycle, and ends
+with ``done``. It never writes addresses 254 and 255.
 
 ``rxcfg_remap`` starts on ``plan_valid``. It writes the RE-map macro through
 ``remap_we``, ``remap_addr[7:0]``, ``remap_wdata[63:0]``, compares its
@@ -133,7 +134,27 @@ applies the slot rules of the specification on each slot-start strobe and
 gives the streamer the active bank's presence and tag.
 
 ``rxcfg_streamer`` registers the strobe, checks the slot tag, issues the reads
-for the symbol and drives the three buses through its output registers.
+for the symbol and drives the three buses through its output registers. A word
+leaves the lane three cycles after its read (macro read, pairing, output), so
+the reads of the first beats go out together, two cycles after the strobe is at
+the lane's input. The table gives the reads of a burst at symbol 0, by cycle
+after that strobe.
+
+====== ============ ========================== ===================================
+cycle  RE map       header macro               descriptor macro
+====== ============ ========================== ===================================
+2      word 0       seed (word 4)              symbol descriptor
+3      word 1       symbol offset (word 8 + l) none
+4 to 7 words 2 to 5 TB header words 0 to 3     none
+8      word 6       none                       first code block not sent yet
+====== ============ ========================== ===================================
+
+The LDPC pairing stage takes TB header words from the header macro in place of
+descriptor data and adds their kind and index, so the LDPC bus sends the symbol
+descriptor at cycle 5, idles at cycle 6, sends the header words at cycles 7 to
+10 and code blocks from cycle 11. At every other symbol the header macro is read
+at cycles 2 and 3 only, and the code-block reads follow the symbol descriptor
+at cycle 3.
 
 ``rxcfg_mbist`` runs March C- over the six macros when started and reports done
 and a fail bit for each macro.
@@ -174,9 +195,11 @@ signal                                dir   meaning
 ===================================== ===== ================================================
 
 ``rxcfg_ratematch`` takes ``start`` (the lane's pulse on the rise of
-``tb_valid``), ``grant``, ``settings``, ``plan``, ``symbol_res`` and every
-``tb_valid`` result above by the same names, and gives ``desc_we``,
-``desc_addr[7:0]``, ``desc_wdata[63:0]`` and ``done``.
+``tb_valid``), ``grant``, ``settings``, ``plan``, ``symbol_res`` and, by the
+same names, the ``tb_valid`` results ``cb_count``, ``zc``, ``bg2``, ``n_full``,
+``symbol_offset``, ``symbol_bits`` and ``c_init``. It gives ``desc_we``,
+``desc_addr[7:0]``, ``desc_wdata[63:0]`` and ``done``. TBS, K and G go only to
+the header macro.
 
 ``rxcfg_remap`` takes ``start`` (the lane's pulse on the rise of
 ``plan_valid``), ``grant``, ``plan`` and ``symbol_res``, and gives

@@ -70,13 +70,10 @@ module rxcfg_lane (
   plan_t plan;
   logic [13:0][11:0] symbol_res;
   logic tb_valid;
-  logic [20:0] tbs;
   logic [7:0] cb_count;
-  logic [13:0] cb_size;
   logic [8:0] zc;
   logic bg2;
   logic [14:0] n_full;
-  logic [20:0] g_bits;
   logic [13:0][20:0] symbol_offset;
   logic [13:0][20:0] symbol_bits;
   logic [30:0] c_init;
@@ -226,13 +223,13 @@ module rxcfg_lane (
     .no_data(plan_no_data),
     .symbol_res(symbol_res),
     .tb_valid(tb_valid),
-    .tbs(tbs),
+    .tbs(),
     .cb_count(cb_count),
-    .cb_size(cb_size),
+    .cb_size(),
     .zc(zc),
     .bg2(bg2),
     .n_full(n_full),
-    .g_bits(g_bits),
+    .g_bits(),
     .symbol_offset(symbol_offset),
     .symbol_bits(symbol_bits),
     .c_init(c_init),
@@ -250,13 +247,10 @@ module rxcfg_lane (
     .settings(settings),
     .plan(plan),
     .symbol_res(symbol_res),
-    .tbs(tbs),
     .cb_count(cb_count),
-    .cb_size(cb_size),
     .zc(zc),
     .bg2(bg2),
     .n_full(n_full),
-    .g_bits(g_bits),
     .symbol_offset(symbol_offset),
     .symbol_bits(symbol_bits),
     .c_init(c_init),

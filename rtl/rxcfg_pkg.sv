@@ -17,8 +17,6 @@ package rxcfg_pkg;
   // Descriptor macro layout
   localparam int DESC_CB_BASE = 14;
   localparam int MAX_CB = 240;
-  localparam int DESC_TB0 = 254;
-  localparam int DESC_TB1 = 255;
 
   // Header macro layout
   localparam int HDR_SEED = 4;

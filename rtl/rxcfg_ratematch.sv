@@ -2,8 +2,7 @@
 // We write the 14 symbol descriptors first and sum their data REs on the way,
 // which gives G' without dividing G by v * Qm. The limited buffer, G' / C and
 // k0 divisions then run on two shared dividers, with a shift-add multiplier for
-// the products around them. Last come one code-block descriptor a cycle and the
-// two TB words.
+// the products around them. Last comes one code-block descriptor a cycle.
 module rxcfg_ratematch (
   input  logic clk,
   input  logic rst_n,
@@ -12,13 +11,10 @@ module rxcfg_ratematch (
   input  rxcfg_pkg::settings_t settings,
   input  rxcfg_pkg::plan_t plan,
   input  logic [13:0][11:0] symbol_res,
-  input  logic [20:0] tbs,
   input  logic [7:0] cb_count,
-  input  logic [13:0] cb_size,
   input  logic [8:0] zc,
   input  logic bg2,
   input  logic [14:0] n_full,
-  input  logic [20:0] g_bits,
   input  logic [13:0][20:0] symbol_offset,
   input  logic [13:0][20:0] symbol_bits,
   input  logic [30:0] c_init,
@@ -41,8 +37,6 @@ module rxcfg_ratematch (
     SHARE,
     SIZE,
     BLOCKS,
-    TB_FIRST,
-    TB_SECOND,
     CLOSE
   } state_t;
 
@@ -52,7 +46,6 @@ module rxcfg_ratematch (
   logic [5:0] bits_per_re;
   logic [14:0] n_cb;
   logic [14:0] n_cb_next;
-  logic limited;
   logic [14:0] k0;
   logic [20:0] e_short;
   logic [20:0] e_long;
@@ -280,14 +273,8 @@ module rxcfg_ratematch (
         end
         BLOCKS: begin
           if (block == cb_count - 8'd1) begin
-            state <= TB_FIRST;
+            state <= CLOSE;
           end
-        end
-        TB_FIRST: begin
-          state <= TB_SECOND;
-        end
-        TB_SECOND: begin
-          state <= CLOSE;
         end
         CLOSE: begin
           state <= IDLE;
@@ -314,7 +301,6 @@ module rxcfg_ratematch (
     end
     if (state == LIMIT) begin
       n_cb <= n_cb_next;
-      limited <= n_cb_next != n_full;
       k0 <= '0;
     end
     if (state == ALIGN) begin
@@ -340,7 +326,7 @@ module rxcfg_ratematch (
     if (!rst_n) begin
       desc_we <= 1'b0;
     end else begin
-      desc_we <= !start && (state == SYMBOLS || state == BLOCKS || state == TB_FIRST || state == TB_SECOND);
+      desc_we <= !start && (state == SYMBOLS || state == BLOCKS);
     end
   end
 
@@ -357,27 +343,6 @@ module rxcfg_ratematch (
         desc_wdata[56:36] <= bit_count[symbol];
         desc_wdata[61:58] <= symbol;
         desc_wdata[63:62] <= rxcfg_pkg::LDPC_SYMBOL;
-      end
-      TB_FIRST: begin
-        desc_addr <= 8'(rxcfg_pkg::DESC_TB0);
-        desc_wdata[20:0] <= tbs;
-        desc_wdata[28:21] <= cb_count;
-        desc_wdata[37:29] <= zc;
-        desc_wdata[38] <= bg2;
-        desc_wdata[52:39] <= cb_size;
-        desc_wdata[55:53] <= plan.qm[3:1];
-        desc_wdata[57:56] <= grant.layers_m1;
-        desc_wdata[59:58] <= grant.rv;
-        desc_wdata[63:62] <= rxcfg_pkg::LDPC_TB;
-      end
-      TB_SECOND: begin
-        desc_addr <= 8'(rxcfg_pkg::DESC_TB1);
-        desc_wdata[14:0] <= n_cb;
-        desc_wdata[35:15] <= g_bits;
-        desc_wdata[36] <= limited;
-        desc_wdata[40:37] <= grant.slot;
-        desc_wdata[61] <= 1'b1;
-        desc_wdata[63:62] <= rxcfg_pkg::LDPC_TB;
       end
       default: begin
         desc_addr <= 8'(rxcfg_pkg::DESC_CB_BASE) + block;

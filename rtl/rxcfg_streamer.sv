@@ -1,10 +1,12 @@
 // Streams one symbol of the active bank on the demapper, descrambler and LDPC
 // buses for each strobe whose slot matches the bank's tag. Every bus goes
 // through the same five stages (strobe, address, macro read, pairing, output),
-// so the first beats of a burst leave together. The LDPC bus prefetches
-// code-block descriptors and drops those whose LLR offset lies past the end of
-// the symbol, a check made in the pairing stage on registered read data. A
-// pointer holds the next one to send for the rest of the slot.
+// so the first beats of a burst leave together. At symbol 0 the header macro is
+// read on past the descrambler's two words for TB header words 0 to 3, which
+// the LDPC bus sends after one idle cycle. The LDPC bus prefetches code-block
+// descriptors and drops those whose LLR offset lies past the end of the symbol,
+// a check made in the pairing stage on registered read data. A pointer holds
+// the next one to send for the rest of the slot.
 module rxcfg_streamer (
   input  logic clk,
   input  logic rst_n,
@@ -37,11 +39,14 @@ module rxcfg_streamer (
 
   localparam logic [7:0] LAST_CB_ADDR = 8'(DESC_CB_BASE + MAX_CB - 1);
 
+  // Header read steps: seed, the symbol's offset word, TB header words 0 to 3
+  localparam logic [2:0] HDR_STEP_OFFSET = 3'd1;
+  localparam logic [2:0] HDR_STEP_TB0 = 3'd2;
+  localparam logic [2:0] HDR_STEP_LAST = 3'd5;
+
   // LDPC read kinds
-  localparam logic [1:0] READ_SYMBOL = 2'd0;
-  localparam logic [1:0] READ_TB0 = 2'd1;
-  localparam logic [1:0] READ_TB1 = 2'd2;
-  localparam logic [1:0] READ_CB = 2'd3;
+  localparam logic READ_SYMBOL = 1'b0;
+  localparam logic READ_CB = 1'b1;
 
   logic strobe_q;
   logic [3:0] symbol_q;
@@ -88,10 +93,19 @@ module rxcfg_streamer (
     end
   end
 
-  // Descrambler reads: the seed, then the symbol's offset word
-  logic hdr_second;
+  // Header reads: the seed and the symbol's offset word for the descrambler,
+  // then at symbol 0 TB header words 0 to 3 for the LDPC bus
+  logic [2:0] hdr_step;
+  logic hdr_last;
+  logic hdr_tb_last;
   logic hdr_read_valid;
-  logic hdr_read_second;
+  logic [2:0] hdr_read_step;
+  logic hdr_read_offset;
+  logic hdr_read_tb;
+  logic [1:0] hdr_read_index;
+
+  assign hdr_last = (hdr_step == HDR_STEP_LAST) || ((hdr_step == HDR_STEP_OFFSET) && (symbol_q != 4'd0));
+  assign hdr_tb_last = hdr_re && (hdr_step == HDR_STEP_LAST);
 
   always_ff @(posedge clk) begin
     if (!rst_n || strobe_valid)
@@ -99,23 +113,24 @@ module rxcfg_streamer (
     else if (burst_start)
       hdr_re <= 1'b1;
     else if (hdr_re)
-      hdr_re <= !hdr_second;
+      hdr_re <= !hdr_last;
   end
 
   always_ff @(posedge clk) begin
     if (burst_start) begin
       hdr_raddr <= 5'(HDR_SEED);
-      hdr_second <= 1'b0;
+      hdr_step <= '0;
     end else if (hdr_re) begin
-      hdr_raddr <= 5'(HDR_SYMBOL_BASE) + {1'b0, symbol_q};
-      hdr_second <= 1'b1;
+      hdr_raddr <= (hdr_step == '0) ? 5'(HDR_SYMBOL_BASE) + {1'b0, symbol_q} : {2'd0, hdr_step + 3'd1 - HDR_STEP_TB0};
+      hdr_step <= hdr_step + 3'd1;
     end
   end
 
-  // LDPC reads: symbol descriptor, TB words at symbol 0, then code blocks
-  logic [1:0] desc_kind;
+  // LDPC reads: the symbol descriptor, then code blocks, which wait at symbol 0
+  // until the header macro has given TB header word 3
+  logic desc_kind;
   logic desc_read_valid;
-  logic [1:0] desc_read_kind;
+  logic desc_read_kind;
   logic [7:0] cb_pointer;
   logic cb_all_sent;
   logic cb_stop;
@@ -133,11 +148,11 @@ module rxcfg_streamer (
       desc_re <= 1'b0;
     end else if (burst_start) begin
       desc_re <= 1'b1;
+    end else if (hdr_tb_last) begin
+      desc_re <= cb_more;
     end else if (desc_re) begin
       case (desc_kind)
-        READ_SYMBOL: desc_re <= (symbol_q == 4'd0) || cb_more;
-        READ_TB0: desc_re <= 1'b1;
-        READ_TB1: desc_re <= cb_more;
+        READ_SYMBOL: desc_re <= (symbol_q != 4'd0) && cb_more;
         default: desc_re <= !cb_stop && !cb_reject && !cb_last_read && (desc_raddr != LAST_CB_ADDR);
       endcase
     end
@@ -147,24 +162,11 @@ module rxcfg_streamer (
     if (burst_start) begin
       desc_raddr <= {4'd0, symbol_q};
       desc_kind <= READ_SYMBOL;
+    end else if (hdr_tb_last || (desc_re && (desc_kind == READ_SYMBOL))) begin
+      desc_raddr <= cb_pointer;
+      desc_kind <= READ_CB;
     end else if (desc_re) begin
-      case (desc_kind)
-        READ_SYMBOL: begin
-          desc_raddr <= (symbol_q == 4'd0) ? 8'(DESC_TB0) : cb_pointer;
-          desc_kind <= (symbol_q == 4'd0) ? READ_TB0 : READ_CB;
-        end
-        READ_TB0: begin
-          desc_raddr <= 8'(DESC_TB1);
-          desc_kind <= READ_TB1;
-        end
-        READ_TB1: begin
-          desc_raddr <= cb_pointer;
-          desc_kind <= READ_CB;
-        end
-        default: begin
-          desc_raddr <= desc_raddr + 1'b1;
-        end
-      endcase
+      desc_raddr <= desc_raddr + 1'b1;
     end
   end
 
@@ -173,22 +175,28 @@ module rxcfg_streamer (
     if (!rst_n) begin
       remap_read_valid <= 1'b0;
       hdr_read_valid <= 1'b0;
+      hdr_read_tb <= 1'b0;
       desc_read_valid <= 1'b0;
     end else begin
       remap_read_valid <= remap_re && !strobe_valid;
       hdr_read_valid <= hdr_re && !strobe_valid;
+      hdr_read_tb <= hdr_re && (hdr_step >= HDR_STEP_TB0) && !strobe_valid;
       desc_read_valid <= desc_re && !strobe_valid;
     end
     remap_read_high <= remap_index[0];
-    hdr_read_second <= hdr_second;
+    hdr_read_step <= hdr_step;
     desc_read_kind <= desc_kind;
   end
+
+  assign hdr_read_offset = hdr_read_step == HDR_STEP_OFFSET;
+  assign hdr_read_index = 2'(hdr_read_step - HDR_STEP_TB0);
 
   // The last code block of the list stops the reads as soon as it leaves the macro
   assign cb_last_read = desc_read_valid && (desc_read_kind == READ_CB) && desc_rdata[57];
 
   // Pairing stage: the even RE-map word waits here for the odd one, which goes
-  // straight from the macro to the output register
+  // straight from the macro to the output register. TB header words take the
+  // LDPC path, since the descriptor macro is never read in their cycles.
   logic dscr_pair_valid;
   logic dscr_pair_second;
   logic [41:0] dscr_pair_data;
@@ -202,20 +210,20 @@ module rxcfg_streamer (
       dscr_pair_valid <= 1'b0;
       ldpc_pair_valid <= 1'b0;
     end else begin
-      dscr_pair_valid <= hdr_read_valid && !strobe_valid;
-      ldpc_pair_valid <= desc_read_valid && !strobe_valid;
+      dscr_pair_valid <= hdr_read_valid && !hdr_read_tb && !strobe_valid;
+      ldpc_pair_valid <= (desc_read_valid || hdr_read_tb) && !strobe_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    dscr_pair_second <= hdr_read_second;
-    ldpc_pair_cb <= desc_read_kind == READ_CB;
-    ldpc_pair_symbol <= desc_read_kind == READ_SYMBOL;
+    dscr_pair_second <= hdr_read_offset;
+    ldpc_pair_cb <= !hdr_read_tb && (desc_read_kind == READ_CB);
+    ldpc_pair_symbol <= !hdr_read_tb && (desc_read_kind == READ_SYMBOL);
     if (remap_read_valid && !remap_read_high)
       remap_low <= remap_rdata;
     dscr_pair_data[30:0] <= hdr_rdata[30:0];
-    dscr_pair_data[41:31] <= hdr_read_second ? hdr_rdata[41:31] : 11'd0;
-    ldpc_pair_data <= desc_rdata;
+    dscr_pair_data[41:31] <= hdr_read_offset ? hdr_rdata[41:31] : 11'd0;
+    ldpc_pair_data <= hdr_read_tb ? {LDPC_TB, hdr_read_index, 14'd0, hdr_rdata} : desc_rdata;
   end
 
   // Code-block check on the paired descriptor. The symbol's end is summed from
@@ -286,7 +294,20 @@ module rxcfg_streamer (
     dmap_valid |-> $past(burst_start, LANE_LATENCY - 1) || $past(dmap_valid, 2));
   a_dscr_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (dscr_valid && !$past(dscr_valid)) |-> $past(burst_start, LANE_LATENCY - 1));
+
+  // At symbol 0 the LDPC bus rises a second time, after its idle cycle, with TB
+  // header word 0, and the four header words follow in order
   a_ldpc_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    (ldpc_valid && !$past(ldpc_valid)) |-> $past(burst_start, LANE_LATENCY - 1));
+    (ldpc_valid && !$past(ldpc_valid)) |-> $past(burst_start, LANE_LATENCY - 1) || ($past(burst_start, LANE_LATENCY + 1) && (ldpc_data[63:60] == {LDPC_TB, 2'd0})));
+  a_ldpc_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    ($past(burst_start, LANE_LATENCY) && (symbol_q == 4'd0)) |-> !ldpc_valid);
+  a_ldpc_header: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    ($past(burst_start, LANE_LATENCY + 1) && (symbol_q == 4'd0)) |-> (ldpc_valid && (ldpc_data[63:60] == {LDPC_TB, 2'd0})));
+  a_ldpc_header_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    (ldpc_valid && (ldpc_data[63:62] == LDPC_TB) && (ldpc_data[61:60] != 2'd0)) |-> ($past(ldpc_valid) && ($past(ldpc_data[63:60]) == {LDPC_TB, ldpc_data[61:60] - 2'd1})));
+
+  // The LDPC pairing stage takes one macro a cycle
+  a_ldpc_one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(hdr_read_tb && desc_read_valid));
 
 endmodule
