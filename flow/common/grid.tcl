@@ -36,7 +36,12 @@ proc add_memory_grid {domain} {
   # beyond it gets no via up to M5
   define_pdn_grid -name memories -macro -cells $masters -voltage_domains $domain \
     -halo [list [expr {$::env(MACRO_HALO_X) / 2.0}] [expr {$::env(MACRO_HALO_Y) / 2.0}]]
-  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+  # The supply pins stop 48 nm inside the memory's side edges, and a strap
+  # must lie wholly on a pin to get its via. At an offset of 0.3 um the
+  # sixteenth VDD strap over a 256x64 memory overhung its pins by 80 nm.
+  # Offsets from 0.108 to 0.22 um keep every strap on the pins of both
+  # memories.
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.2
   add_pdn_connect -grid memories -layers {M4 M5}
   add_pdn_connect -grid memories -layers {M5 M6}
 }

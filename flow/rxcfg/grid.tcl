@@ -20,22 +20,7 @@ add_pdn_stripe -grid core -layer M9 -width $::grid_upper_width -pitch $::grid_m9
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The top's memory straps start 0.2 um into each memory, not the
-# partition's 0.3. At 0.3 the last VDD strap over a large memory overhung
-# the east end of its pins by 80 nm and got no via (PDN-0110), 110 times
-# along lane 0's mirrored descriptor memories.
-set memory_masters {}
-foreach inst [block_instances] {
-  set name [[$inst getMaster] getName]
-  if {[lsearch $memory_masters $name] < 0 && $name ne $::env(PARTITION_NAME)} {
-    lappend memory_masters $name
-  }
-}
-define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE \
-  -halo [list [expr {$::env(MACRO_HALO_X) / 2.0}] [expr {$::env(MACRO_HALO_Y) / 2.0}]]
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.2
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+add_memory_grid CORE
 
 define_pdn_grid -name partition -macro -instances $::env(PARTITION_INSTANCE) -voltage_domains CORE
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.08
