@@ -32,7 +32,7 @@ MACRO_HALO = 1.0
 ROW_MIN = 14.0
 CHANNEL_MIN = ROW_MIN + 2 * MACRO_HALO
 SCAN_ENABLE_FANOUT = 64
-TARGET_UTILIZATION = (0.61, 0.63)
+DIE_TOLERANCE = 0.001
 LANE_WIDTHS = {"dmap": 128, "dscr": 48, "ldpc": 64}
 PIN_SLACK = 2.5
 
@@ -306,14 +306,29 @@ def check_chains(design, level, faults, notes):
         faults.append(f"scan_en drives {fanout} pins without a buffer tree")
 
 
-def check_outline(path, faults, notes):
-    """The sizing run's report: cells after scan and macros over the core."""
+def check_outline(path, design, boxes, level, faults, notes):
+    """The die and the partition's rectangle as the outline fixes them."""
     text = Path(path).read_text()
-    utilization = float(re.search(r"^core utilization\s+([\d.]+)", text, re.M)[1])
-    notes.append(f"outline: core utilization {utilization:.3f} after scan, before the tree")
-    low, high = TARGET_UTILIZATION
-    if not low <= utilization <= high:
-        faults.append(f"the outline fills {utilization:.3f} of the core, outside {low} to {high}")
+    die = re.search(r"^die um\s+([\d.]+) x ([\d.]+)", text, re.M)
+    origin = re.search(r"^partition origin um\s+([\d.]+) ([\d.]+)", text, re.M)
+    size = re.search(r"^partition um\s+([\d.]+) x ([\d.]+)", text, re.M)
+    if not (die and origin and size):
+        raise ValueError(f"{path} gives no die or partition")
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = (value / dbu for value in design["die"])
+    name = LEVELS[level]["partition"]
+    width, height = (float(die[1]), float(die[2])) if name else (float(size[1]), float(size[2]))
+    notes.append(f"outline: die {width:.3f} x {height:.3f} um")
+    if abs(x1 - x0 - width) > DIE_TOLERANCE or abs(y1 - y0 - height) > DIE_TOLERANCE:
+        faults.append(f"the die is {x1 - x0:.3f} x {y1 - y0:.3f} um, not the outline's {width:.3f} x {height:.3f}")
+    if name and name in boxes:
+        px0, py0, px1, py1 = boxes[name][:4]
+        expected = (float(origin[1]), float(origin[2]),
+                    float(origin[1]) + float(size[1]), float(origin[2]) + float(size[2]))
+        if any(abs(a - b) > DIE_TOLERANCE for a, b in zip((px0, py0, px1, py1), expected)):
+            faults.append(f"partition {name} spans ({px0:.3f}, {py0:.3f}) to ({px1:.3f}, {py1:.3f}), "
+                          f"not the outline's ({expected[0]:.3f}, {expected[1]:.3f}) to "
+                          f"({expected[2]:.3f}, {expected[3]:.3f})")
 
 
 def check_settings(root, faults, notes):
@@ -335,7 +350,7 @@ def main():
     parser.add_argument("def_file", help="a placed level's DEF")
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF files, globs allowed")
-    parser.add_argument("--outline", help="the outline report of the sizing run")
+    parser.add_argument("--outline", help="the outline report")
     parser.add_argument("--root", default=Path(__file__).resolve().parent.parent, type=Path)
     arguments = parser.parse_args()
 
@@ -357,7 +372,7 @@ def main():
         check_chains(design, arguments.level, faults, notes)
         check_settings(arguments.root, faults, notes)
         if arguments.outline:
-            check_outline(arguments.outline, faults, notes)
+            check_outline(arguments.outline, design, boxes, arguments.level, faults, notes)
     except (OSError, TypeError, ValueError, KeyError) as error:
         faults.append(f"could not run: {error}")
 

@@ -8,6 +8,11 @@ set ::grid_upper_width 1.6
 set ::bump_pitch 50.0
 set ::bump_size 14.0
 
+# The top's M8 and M9 straps over the partition stop this far short of its
+# edges. At 0.4 um the band's top VDD_AO strap of M8 (y 13.08 to 14.68,
+# 0.44 um below the partition) stays whole under the partition.
+set ::grid_partition_cut 0.4
+
 proc add_core_straps {grid nets} {
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

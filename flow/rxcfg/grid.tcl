@@ -177,9 +177,7 @@ proc connect_partition_pins {net wire} {
   puts "Result: $count vias from $net on M8 to the partition's pins"
 }
 
-# The cut is 0.4 um, so that the band's top VDD_AO strap of M8 (y 13.08 to
-# 14.68, 0.44 um below the partition) stays whole under the partition
-set partition_wire [hand_over_partition_straps VDD_AO VDD_SC 0.4]
+set partition_wire [hand_over_partition_straps VDD_AO VDD_SC $::grid_partition_cut]
 connect_partition_pins VDD_SC $partition_wire
 
 foreach net {VDD_AO VDD_SC VSS} {
