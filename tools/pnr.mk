@@ -35,8 +35,6 @@ ROUTED_IMAGE := doc/images/$(PARTITION)_routed.png
 
 export PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES OUTLINE_TCL LIB_FILES_SLOW LIB_FILES_TYPICAL LIB_FILES_FAST
 export NUM_CORES := $(PNR_THREADS)
-export OUTLINE_UTILIZATION ?= 0.62
-export OUTLINE_EAST_ROOM ?= 1.0
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*
 export PARTITION_NAME := $(PARTITION)
@@ -99,10 +97,9 @@ scan-top: $(BUILD)/$(TOP)/scan/scan.odb
 grid-top: $(BUILD)/$(TOP)/grid/grid.odb
 place-top: $(BUILD)/$(TOP)/place/place.odb
 
-$(OUTLINE_TCL): $(PARTITION_NETLIST) $(TOP_NETLIST) flow/$(TOP)/outline.tcl flow/common/procs.tcl tools/pnr.mk
+$(OUTLINE_TCL): flow/$(TOP)/outline.tcl flow/common/procs.tcl flow/common/floorplan.tcl flow/common/grid.tcl tools/pnr.mk
 	@mkdir -p $(dir $@)
-	RESULTS_DIR=$(BUILD)/$(TOP) DESIGN_NAME=$(TOP) NETLIST=$(TOP_NETLIST) \
-	  PARTITION_NETLIST=$(PARTITION_NETLIST) ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+	RESULTS_DIR=$(BUILD)/$(TOP) DESIGN_NAME=$(TOP) ADDITIONAL_LEFS="$(MACRO_LEFS)" \
 	  $(PNR) -exit flow/$(TOP)/outline.tcl > $(dir $@)/outline.log 2>&1 \
 	  || { tail -30 $(dir $@)/outline.log; exit 1; }
 	@cat $(basename $@).rpt
