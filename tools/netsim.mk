@@ -8,6 +8,13 @@ NETSIM_DIR ?= $(BUILD)/netsim
 NETSIM_THREADS ?= 1
 NETSIM_VECTORS ?= tests/cases/vectors/workload
 
+# The workload set as it stood before the LDPC bus took the TB header words.
+# Netlists built before that change run against it, and for netlists built
+# after it, it is the bad input of the LDPC format self-test.
+NETSIM_OLD_COMMIT := 809f3ce
+NETSIM_OLD_VECTORS := $(NETSIM_DIR)/vectors-$(NETSIM_OLD_COMMIT)/tests/cases/vectors/workload
+NETSIM_OTHER_VECTORS ?= $(NETSIM_OLD_VECTORS)
+
 # Macro planted by the fault run, and the BIST_RESULT bit it must set
 NETSIM_FAULT ?= g_lane[1].u_lane.u_bank.g_macros[1].u_desc
 NETSIM_FAULT_LANE ?= 2
@@ -72,57 +79,75 @@ endef
 
 NETSIM_SOURCES := $(MACRO_MODELS) rtl/rxcfg_pkg.sv tests/netlist/netlist_harness.sv
 
-# netsim_run BENCH, NAME, PLUSARGS, TOP NETLIST: leaves NAME/run.log and NAME/status
+# netsim_run BENCH, NAME, PLUSARGS, TOP NETLIST, VECTORS: leaves NAME/run.log,
+# NAME/status and NAME/inputs.txt
 define netsim_run
 	@test -f $(NETLIST_SC) && test -f $(4) || { echo "$(2): no netlist at $(NETLIST_SC) or $(4)"; exit 1; }
 	@rm -rf $(NETSIM_DIR)/$(2) && mkdir -p $(NETSIM_DIR)/$(2)
+	@{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- tests/netlist tb/models rtl/rxcfg_pkg.sv || echo ' with local changes')"; \
+		echo "vectors $(abspath $(5))"; md5sum $(abspath $(NETLIST_SC) $(4)); } > $(NETSIM_DIR)/$(2)/inputs.txt
 	@$(call partition_state,$(NETLIST_SC),$(NETSIM_DIR)/$(2)/partition_state.svh)
 	@$(call clamp_gates,$(4),$(NETSIM_DIR)/$(2)/clamp_gates.svh)
 	cd $(NETSIM_DIR)/$(2) && start=$$(date +%s) && \
 	{ $(POPPY) sim -nospecify --threads $(NETSIM_THREADS) --top $(1) \
 		$(foreach model,$(NETSIM_MODELS),-v $(abspath $(model))) +incdir+$(abspath $(NETSIM_DIR)/$(2)) \
 		$(abspath $(NETLIST_SC) $(4) $(NETSIM_SOURCES) tests/netlist/$(1).sv) \
-		+vectors=$(abspath $(NETSIM_VECTORS)) $(3) > run.log 2>&1; echo $$? > status; } && \
+		+vectors=$(abspath $(5)) $(3) > run.log 2>&1; echo $$? > status; } && \
 	echo "$(2): exit $$(cat status) after $$(( $$(date +%s) - start )) s"
 	@grep -E ': (PASS|FAIL)|^ERROR|^FATAL' $(NETSIM_DIR)/$(2)/run.log | head -n 12 || true
 endef
 
 # A run passes only when Poppy exits 0 and the bench prints its PASS line.
 define netsim
-	$(call netsim_run,$(1),$(2),$(3),$(NETLIST_TOP))
+	$(call netsim_run,$(1),$(2),$(3),$(NETLIST_TOP),$(NETSIM_VECTORS))
 	@test "$$(cat $(NETSIM_DIR)/$(2)/status)" = 0 && grep -q ': PASS' $(NETSIM_DIR)/$(2)/run.log
 endef
 
 # A check is trusted once it has been seen to fail on a bad input. These runs
 # pass when the bench fails with the expected message, not on any other error.
 define expect_failure
-	$(call netsim_run,$(1),$(2),$(3),$(4))
+	$(call netsim_run,$(1),$(2),$(3),$(4),$(or $(6),$(NETSIM_VECTORS)))
 	@test "$$(cat $(NETSIM_DIR)/$(2)/status)" != 0 && grep -q ': FAIL' $(NETSIM_DIR)/$(2)/run.log \
 		&& grep -q -E '$(5)' $(NETSIM_DIR)/$(2)/run.log
 	@echo "$(2): failed as expected"
 endef
 
-.PHONY: netsim netsim-reset netsim-clamp netsim-bist netsim-bist-fault netsim-selftest
+.PHONY: netsim netsim-reset netsim-clamp netsim-bist netsim-bist-fault netsim-selftest netsim-figures \
+	netsim-old-vectors
 
 netsim: netsim-reset netsim-clamp netsim-bist netsim-bist-fault
 
-netsim-reset: $(NETSIM_MODELS) $(NETSIM_SOURCES) tests/netlist/reset_x_tb.sv
+# The old set is extracted on demand when a run names it
+NETSIM_VECTOR_FILES := $(if $(filter $(NETSIM_OLD_VECTORS),$(NETSIM_VECTORS)),$(NETSIM_OLD_VECTORS)/count.memh)
+
+netsim-reset: $(NETSIM_MODELS) $(NETSIM_SOURCES) $(NETSIM_VECTOR_FILES) tests/netlist/reset_x_tb.sv
 	$(call netsim,reset_x_tb,reset_x)
 
-netsim-clamp: $(NETSIM_MODELS) $(NETSIM_SOURCES) tests/netlist/clamp_x_tb.sv
+netsim-clamp: $(NETSIM_MODELS) $(NETSIM_SOURCES) $(NETSIM_VECTOR_FILES) tests/netlist/clamp_x_tb.sv
 	$(call netsim,clamp_x_tb,clamp_x)
 
-netsim-bist: $(NETSIM_MODELS) $(NETSIM_SOURCES) tests/netlist/bist_tb.sv
+netsim-bist: $(NETSIM_MODELS) $(NETSIM_SOURCES) $(NETSIM_VECTOR_FILES) tests/netlist/bist_tb.sv
 	$(call netsim,bist_tb,bist)
 
 # The planted fault must be found in exactly one macro, and in no other
-netsim-bist-fault: $(NETSIM_MODELS) $(NETSIM_SOURCES) tests/netlist/bist_tb.sv
+netsim-bist-fault: $(NETSIM_MODELS) $(NETSIM_SOURCES) $(NETSIM_VECTOR_FILES) tests/netlist/bist_tb.sv
 	$(call netsim,bist_tb,bist_fault,'+sram_fault=$(NETSIM_FAULT)' \
 		+fault_lane=$(NETSIM_FAULT_LANE) +fault_bit=$(NETSIM_FAULT_BIT))
 	test "$$(grep -c 'stuck at 1' $(NETSIM_DIR)/bist_fault/run.log)" -eq 1
 
+$(NETSIM_OLD_VECTORS)/count.memh:
+	@mkdir -p $(NETSIM_DIR)/vectors-$(NETSIM_OLD_COMMIT)
+	git archive $(NETSIM_OLD_COMMIT) tests/cases/vectors/workload | tar -x -C $(NETSIM_DIR)/vectors-$(NETSIM_OLD_COMMIT)
+
+netsim-old-vectors: $(NETSIM_OLD_VECTORS)/count.memh
+
+# Figures of the last runs, as the run records quote them
+netsim-figures:
+	$(PYTHON) scripts/netsim_figures.py $(NETSIM_DIR)
+
 # Bad inputs: a top netlist with one clamp gate's enable tied open, a core reset
-# that never comes, and a planted fault that the bench is not told of
+# that never comes, a planted fault that the bench is not told of, and vectors
+# of the other LDPC format
 NETSIM_TAMPERED := $(NETSIM_DIR)/tampered/rxcfg.v
 
 define tamper_clamp
@@ -138,8 +163,10 @@ define tamper_clamp
 	-diff $(NETLIST_TOP) $(NETSIM_TAMPERED)
 endef
 
-netsim-selftest: $(NETSIM_MODELS) $(NETSIM_SOURCES) $(wildcard tests/netlist/*_tb.sv)
+netsim-selftest: $(NETSIM_MODELS) $(NETSIM_SOURCES) $(wildcard tests/netlist/*_tb.sv) \
+		$(if $(filter $(NETSIM_OLD_VECTORS),$(NETSIM_VECTORS) $(NETSIM_OTHER_VECTORS)),$(NETSIM_OLD_VECTORS)/count.memh)
 	$(call tamper_clamp)
 	$(call expect_failure,clamp_x_tb,selftest_clamp,,$(NETSIM_TAMPERED),unknown on dmap_data\(lane 1\))
 	$(call expect_failure,reset_x_tb,selftest_reset,+skip_core_reset,$(NETLIST_TOP),unknown on)
 	$(call expect_failure,bist_tb,selftest_bist,'+sram_fault=$(NETSIM_FAULT)',$(NETLIST_TOP),BIST_RESULT of lane $(NETSIM_FAULT_LANE))
+	$(call expect_failure,clamp_x_tb,selftest_format,,$(NETLIST_TOP),LDPC word 1 (9|10) cycles after the strobe,$(NETSIM_OTHER_VECTORS))
