@@ -4,43 +4,163 @@ Integration notes
 Hokitika-RXCFG sits between the DCI decoder and the PDSCH receive chain. Grants
 enter on the west edge, the demapper, descrambler and LDPC decoder take the
 three buses on the east edge, and the control processor reaches the registers
-on the south edge. This page lists what the chip around the block must provide.
+on the south edge. The block is 266.98 um by 133.38 um and has no pin on the
+north edge. This page lists what the chip around the block must provide. Bus
+formats and registers are in the Hokitika-RXCFG interface specification, and
+what the block computes is in the Hokitika-RXCFG specification.
 
-Clocks and resets
------------------
+Pins
+----
 
-``clk_core`` runs at up to 1.05 GHz and ``clk_cfg`` at up to 400 MHz. The two
-are asynchronous. Each reset is synchronized inside the block, so it may be
-asserted and released at any time, but it must stay low for at least two cycles
-of its own clock. The core clock must run while ``rst_core_n`` is low, and the
-configuration clock while ``rst_cfg_n`` is low.
+Every pin sits on the die edge. Horizontal pins use M4 and M6 and vertical pins
+M5. Positions are those of the routed top (run ``top-layout-3``), measured
+along the edge from the south-west corner.
 
-A core reset clears the domain controller, which turns the partition off: the
-clamps are set, its reset is asserted and its clock is gated. Software must
-power the partition up again after every core reset.
+====== ============================================= ================== ======
+edge   ports                                         position (um)      layers
+====== ============================================= ================== ======
+west   ``grant_valid``, ``grant_data``,               y 113.5 to 131.3   M4, M6
+       ``grant_ready``, ``strobe_valid``,
+       ``strobe_symbol``, ``strobe_slot``
+east   ``dmap_*``, ``dscr_*``, ``ldpc_*`` of lane 0   y 2.0 to 17.1      M4, M6
+east   ``dmap_*``, ``dscr_*``, ``ldpc_*`` of lanes    y 17.2 to 130.3    M4, M6
+       1 to 3
+south  ``clk_core``, ``clk_cfg``, ``rst_core_n``,     x 119.7 to 129.5   M5
+       ``rst_cfg_n``, ``cfg_*``, ``test_mode``
+south  ``scan_en``                                   x 237.4            M5
+south  ``scan_in[17:0]``                             x 2.0 to 264.9     M5
+south  ``scan_out[17:0]``                            x 95.0 to 154.7    M5
+====== ============================================= ================== ======
+
+The bus bits of lanes 1 to 3 are interleaved along the east edge in the order of
+the partition's own pins, so that no two of them cross inside the block. The
+receive chain should therefore take each bit where it lies and not expect a lane
+to occupy a stretch of its own. Lane 0's bits take the south end of the edge.
+
+Power
+-----
+
+The block has three supplies: VDD_AO for lane 0 and all always-on logic, VDD_SC
+for lanes 1 to 3, and a shared VSS. All three are brought in through 18 bumps
+on M9, each a 14 um footprint on a 50 um grid centred on the die. A bump feeds
+every M9 strap of its net that runs under it, which is two or three straps.
+The top has no supply pins of its own.
+
+========== ======= ======= ======== ======== ======== ========
+y (um)     x 8.49  x 58.49 x 108.49 x 158.49 x 208.49 x 258.49
+========== ======= ======= ======== ======== ======== ========
+116.69     VDD_AO  VSS     VDD_SC   VSS      VDD_SC   VSS
+66.69      VSS     VDD_AO  VSS      VDD_SC   VSS      VDD_AO
+16.69      VDD_AO  VSS     VDD_SC   VDD_SC   VDD_SC   VSS
+========== ======= ======= ======== ======== ======== ========
+
+======== ====== ============== =====================================
+rail     bumps  M9 feed points  region under the bumps
+======== ====== ============== =====================================
+VDD_AO   4      11             west column (3), east strip (1)
+VDD_SC   6      16             partition
+VSS      8      22             partition (3), west column (3), east
+                                strip (2)
+======== ====== ============== =====================================
+
+The columns at x = 8.49 and 58.49 um lie over lane 0's column, the three middle
+columns over the partition and the last over the east strip. The south band,
+which holds the register port and the domain controller, has no bump of its
+own and is fed along its straps from the west column.
+
+The specification allows a static drop of 3% on each rail at 1.25 times the peak
+load, shared as 1.9% for the top's grid and 0.5% for the partition's at the
+peak load. The figures of the current layouts are those of the run ``ir-1``
+in the run table. The analysis takes the bumps as ideal sources, so the
+package's own drop comes on top of these figures.
 
 Power sequencing
-----------------
+^^^^^^^^^^^^^^^^
 
-VDD_SC is switched by the PMIC under software control. The block never drives
-the PMIC.
+VDD_SC is switched outside the block, by the PMIC under software control. The
+block has no power switch and never drives the PMIC. VDD_AO must be up whenever
+VDD_SC is, and a core reset leaves the partition off.
+
+The domain controller runs on ``clk_core``. Counted from the clock edge E that
+takes the power-up command, and from the edge D at which a drain ends:
+
+============ ======== =========================================================
+sequence     edge     event
+============ ======== =========================================================
+power-up     E        partition clock opens, partition reset held
+power-up     E + 16   clamps released, after 16 partition clock edges in reset
+power-up     E + 17   partition reset released
+power-up     E + 19   DOMAIN_STATE reads on (2)
+power-down   D        partition reset asserted
+power-down   D + 2    clamps active
+power-down   D + 3    partition clock gated, DOMAIN_STATE reads off (0)
+============ ======== =========================================================
 
 Power-up:
 
 #. Raise VDD_SC and wait for the PMIC's good indication.
 #. Write 1 to ``DOMAIN_CMD`` and poll ``DOMAIN_STATE`` until it reads on (2).
-#. Write the settings of lanes 1 to 3 and then set their enables.
+#. Write the settings of lanes 1 to 3 and then set their enables. Their lane
+   registers came back reset, so every enable reads 0.
 
 Power-down:
 
-#. Write 2 to ``DOMAIN_CMD``. Lanes 1 to 3 stop taking grants at once.
-#. Poll ``DOMAIN_STATE`` until it reads off (0). This takes until the lanes are
-   idle or ``DRAIN_TIMEOUT`` cycles have passed.
+#. Write 2 to ``DOMAIN_CMD``. Lanes 1 to 3 stop taking grants at once, and their
+   queued grants are dropped and counted.
+#. Poll ``DOMAIN_STATE`` until it reads off (0). The drain lasts until the
+   lanes are idle or ``DRAIN_TIMEOUT`` cycles have passed (65,535 after
+   reset), and until no register access to the partition is outstanding. A lane
+   with an active bank becomes idle only at the next slot-start strobe, which
+   frees that bank.
 #. Lower VDD_SC.
 
-While the partition is off, its outputs are clamped to 0 and its inputs are held
-static by the always-on logic. Register accesses to lanes 1 to 3 complete with
-``cfg_error``.
+While the partition is off, all 782 of its outputs are clamped to 0 and its
+inputs are held static by the always-on logic. Register accesses to lanes 1 to
+3 complete with ``cfg_error``. Lane 0 takes grants and streams as before.
+
+Clocks and resets
+-----------------
+
+============ ============ ======================= ============= ===========
+clock        period       pins timed on it        uncertainty   scan shift
+============ ============ ======================= ============= ===========
+``clk_core`` 952 ps       grant link, strobe,     30 ps setup,  10 ns
+             (1.05 GHz)   east buses              8 ps hold
+``clk_cfg``  2.5 ns       register port           75 ps setup,  10 ns
+             (400 MHz)                            8 ps hold
+============ ============ ======================= ============= ===========
+
+The two clocks are asynchronous, and no other clock exists. The clock tree of
+``clk_core`` reaches the top's registers about 0.44 ns after the pin at the
+slow corner. Each reset is synchronized inside the block, so it may be asserted
+and released at any time, but it must stay low for at least two cycles of its
+own clock, and that clock must run meanwhile.
+
+A core reset clears the domain controller, which turns the partition off: the
+clamps are set, its reset is asserted and its clock is gated. Software must
+power the partition up again after every core reset.
+
+Port budgets
+^^^^^^^^^^^^
+
+The block is timed as if the logic outside took the delays below, counted from
+the mean arrival of the port's clock at the block's registers. Each input is
+driven by a ``BUFx2`` and each output drives 5 fF.
+
+=================================== ========= =========== ============
+ports                               clock     input (ps)  output (ps)
+=================================== ========= =========== ============
+``grant_valid``, ``grant_data``,    clk_core  380         380
+``grant_ready``
+``strobe_*``                        clk_core  430
+``dmap_*``, ``dscr_*``, ``ldpc_*``  clk_core              475
+``cfg_*``                           clk_cfg   1,250       1,250
+every port in scan shift            its chain 2,500       2,500
+=================================== ========= =========== ============
+
+The resets are asynchronous and reach only their synchronizers, and
+``test_mode`` and ``scan_en`` are held in each mode, so none of them has a
+budget. Outside scan shift the scan ports carry nothing.
 
 Grants and strobes
 ------------------
@@ -57,13 +177,78 @@ slots ahead of the current one.
 
 Strobes must be at least 32 cycles apart, and every lane shares one numerology
 and slot timing. The first word of each symbol leaves the east edge exactly 8
-``clk_core`` cycles after its strobe, on every bus of every lane.
+``clk_core`` cycles after its strobe, on every bus of every lane. At symbol 0
+the LDPC bus then idles for one cycle before the four TB header words.
 
 Test
 ----
 
-``test_mode`` opens the partition's clock gate and makes the clamps
-transparent. ``scan_en`` selects shift. Chains 0 to 9 run through the
-partition and chains 10 to 17 through the always-on logic, each with its own
-``scan_in`` and ``scan_out`` bit. Memory BIST runs at functional speed and is
-started per lane through the register port.
+=================== ==========================================================
+pin                 use
+=================== ==========================================================
+``test_mode``       opens the partition's clock gate and makes the clamps
+                    transparent, whatever the domain controller's state
+``scan_en``         selects shift in every scan flip-flop
+``scan_in[17:0]``   one bit a chain
+``scan_out[17:0]``  one bit a chain
+=================== ==========================================================
+
+Both clocks run at 10 ns in scan shift, and both ``test_mode`` and ``scan_en``
+are held at 1. Chains 0 to 9 run through the partition and reach
+``scan_out[9:0]`` through the clamps, so VDD_SC must be up for them. Chains 10
+to 17 run through the always-on logic. Chain 10 holds the register port's
+flip-flops and shifts on ``clk_cfg``, every other chain on ``clk_core``. The
+lengths below were traced in the placed netlists by the scan shift simulation.
+An inverted chain gives out the complement of what was shifted in.
+
+========= ========= ========== ============ ========
+chains    level     clock      flip-flops   output
+========= ========= ========== ============ ========
+0 to 9    partition clk_core   897 each     inverted
+10        top       clk_cfg    94           upright
+11, 12    top       clk_core   689 each     inverted
+13        top       clk_core   690          upright
+14        top       clk_core   689          inverted
+15        top       clk_core   690          upright
+16        top       clk_core   689          inverted
+17        top       clk_core   690          upright
+========= ========= ========== ============ ========
+
+Memory BIST
+^^^^^^^^^^^
+
+Each lane has a March C- engine over its six memories, run at the functional
+clock through the register port. No test pin is involved. Lanes 1 to 3 need the
+partition on.
+
+#. Make sure that the lane is idle and that no grant for it waits in its queue
+   (``LANE_STATUS``), or the start completes with ``cfg_error``. Grants for a
+   lane in BIST are dropped and counted.
+#. Write 1 to ``BIST_CTRL`` of the lane. The four lanes may run at once.
+#. Poll ``BIST_RESULT`` until bit 8 (done) is set. A run takes about 2,600 core
+   cycles.
+#. Bits 5 to 0 are the fail bits of RE map A, RE map B, descriptors A,
+   descriptors B, header A and header B. 0x100 is a pass.
+
+Both banks are free when the run ends, and the lane takes grants again. The
+run ``bist-sim-1`` gives the result on the final netlists.
+
+Limits
+------
+
+- The block is not signed off. The partition's mutant score and the top's
+  check of the partition's own run are still open, as the sign-off pending
+  list gives them.
+- The memories have a typical timing view only, which a 10% derate stands in
+  for at every corner, and their power is the specification's estimate of
+  1.4 mW and 0.5 mW each. Timing and drop figures that involve them are
+  estimates until the memories have views of every corner.
+- One strobe serves all lanes, so carriers with different numerologies cannot
+  be served.
+- Scan capture has not been simulated. The scan shift simulation covers shift
+  only.
+- With the partition off, the clamps have been simulated with the partition's
+  pins and state unknown. Leakage paths and a partly powered partition are
+  not modelled.
+- The drop analysis is static. Dynamic drop, and the in-rush current when
+  VDD_SC is raised, have not been analysed.
