@@ -9,6 +9,7 @@ module rxcfg_tb;
   localparam int DMAP_BEATS = 9;
   localparam int DSCR_BEATS = 2;
   localparam int LDPC_WORDS = 32;
+  localparam int TB_HEADER_WORDS = 4;
   localparam int SLOT_CYCLES = SYMBOLS * STROBE_SPACING;
   localparam int COMMIT_BOUND = SYMBOLS * ((MAX_PRB + W - 1) / W) + 160;
   localparam int FULL_BAND_MIN = SYMBOLS * WORDS_PER_SYMBOL;
@@ -295,9 +296,21 @@ module rxcfg_tb;
   function automatic logic [63:0] expect_ldpc(int bid, int symbol, int index);
     logic [63:0] word;
     word = vec_ldpc[(SYMBOLS*bg_vector[bid] + symbol) * LDPC_WORDS + index];
-    if (word[63:61] == 3'b011)
-      word[40:37] = bg_tag[bid][3:0];
+    if (word[63:60] == 4'b0111)
+      word[7:4] = bg_tag[bid][3:0];
     return word;
+  endfunction
+
+  // At symbol 0 the LDPC bus idles for one cycle before TB header word 0
+  function automatic int ldpc_cycle(int symbol, int index);
+    return STROBE_LATENCY + index + ((symbol == 0 && index > 0) ? 1 : 0);
+  endfunction
+
+  function automatic bit tb_header_differs(int bid_a, int bid_b);
+    for (int i = 1; i <= TB_HEADER_WORDS; i++)
+      if (expect_ldpc(bid_a, 0, i) !== expect_ldpc(bid_b, 0, i))
+        return 1;
+    return 0;
   endfunction
 
   function automatic int expect_ldpc_count(int bid, int symbol);
@@ -342,6 +355,12 @@ module rxcfg_tb;
   int streamed [4];
   int last_strobe;
 
+  // Header words compared, and bank swaps that bring new TB header words
+  int header_compared [4];
+  int header_swaps [4];
+  int swap_last_bank [4];
+  int swap_last_bid [4];
+
   function automatic bit lane_available(int l);
     return lm_enable[l] && !lm_bist[l] && (l == 0 || dom_on);
   endfunction
@@ -384,6 +403,8 @@ module rxcfg_tb;
     lm_force_nid[l] = -1;
     lm_pending_offset[l] = -1;
     lm_last_bid[l] = -1;
+    swap_last_bank[l] = -1;
+    swap_last_bid[l] = -1;
     cnt_late[l] = 0;
     cnt_malformed[l] = 0;
     cnt_commit[l] = 0;
@@ -604,8 +625,15 @@ module rxcfg_tb;
                      burst_name(l), cur[l].dmap_count, cur[l].dscr_count, cur[l].ldpc_count,
                      expect_ldpc_count(cur[l].bid, cur[l].symbol)));
     end
-    if (!cur[l].bad && cur[l].symbol == 0)
+    if (!cur[l].bad && cur[l].symbol == 0) begin
       streamed[l]++;
+      if (swap_last_bid[l] >= 0 && cur[l].bank != swap_last_bank[l]
+          && bg_tag[cur[l].bid] == ((bg_tag[swap_last_bid[l]] + 1) & 15)
+          && tb_header_differs(swap_last_bid[l], cur[l].bid))
+        header_swaps[l]++;
+      swap_last_bank[l] = cur[l].bank;
+      swap_last_bid[l] = cur[l].bid;
+    end
     cur[l].on = 0;
   endfunction
 
@@ -652,6 +680,7 @@ module rxcfg_tb;
     if (x != cur[l].t0 + STROBE_LATENCY + k)
       fail($sformatf("%s: descrambler beat %0d at %0d cycles after the strobe, expected %0d",
                      burst_name(l), k, x - cur[l].t0, STROBE_LATENCY + k));
+    header_compared[l]++;
     if (k == 0) begin
       int b;
       b = cur[l].bank;
@@ -678,6 +707,7 @@ module rxcfg_tb;
 
   function automatic void ldpc_beat(int l, int x, logic [63:0] data);
     int k;
+    logic [63:0] expected;
     if (!burst_open(l, "LDPC"))
       return;
     k = cur[l].ldpc_count;
@@ -686,14 +716,16 @@ module rxcfg_tb;
       fail($sformatf("%s: extra LDPC word", burst_name(l)));
       return;
     end
-    if (k == 0) begin
+    if (k == 0)
       note_latency(x - cur[l].t0);
-      if (x != cur[l].t0 + STROBE_LATENCY)
-        fail($sformatf("%s: first LDPC word at %0d cycles after the strobe, expected %0d",
-                       burst_name(l), x - cur[l].t0, STROBE_LATENCY));
-    end
-    if (data !== expect_ldpc(cur[l].bid, cur[l].symbol, k))
-      mismatch(l, "LDPC", k, 128'(expect_ldpc(cur[l].bid, cur[l].symbol, k)), 128'(data));
+    if (x != cur[l].t0 + ldpc_cycle(cur[l].symbol, k))
+      fail($sformatf("%s: LDPC word %0d at %0d cycles after the strobe, expected %0d",
+                     burst_name(l), k, x - cur[l].t0, ldpc_cycle(cur[l].symbol, k)));
+    expected = expect_ldpc(cur[l].bid, cur[l].symbol, k);
+    if (expected[63:62] == 2'd1)
+      header_compared[l]++;
+    if (data !== expected)
+      mismatch(l, "LDPC", k, 128'(expected), 128'(data));
   endfunction
 
   // Strobes as the block should take them
@@ -1282,6 +1314,9 @@ module rxcfg_tb;
       fail($sformatf("strobe latency differs between buses and lanes: %0d to %0d", latency_min, latency_max));
     if (latency_max > STROBE_LATENCY || latency_max < 0)
       fail($sformatf("strobe latency %0d cycles", latency_max));
+    for (int l = 0; l < 4; l++)
+      if (header_swaps[l] == 0)
+        fail($sformatf("bench: lane %0d had no bank swap with new header words", l));
     $display("FIGURE commit_cycles %0d", commit_max);
     $display("FIGURE strobe_latency_cycles %0d", latency_max);
   endtask
@@ -1315,6 +1350,8 @@ module rxcfg_tb;
     logic [31:0] value;
     bit error;
     bit on_seen;
+    int compared_at_power_up [4];
+    int swaps_at_power_up [4];
     load_vectors("workload");
     bring_up(4'hF);
     reg_expect(3, LREG_SCRAMBLING, reg_lane[2][5], 32'h3FF, "lane 2 SCRAMBLING before power-down");
@@ -1380,6 +1417,8 @@ module rxcfg_tb;
         if (value !== DOMAIN_ON)
           fail($sformatf("DOMAIN_STATE reads 0x%02h when on", value));
         dom_on = 1;
+        compared_at_power_up = header_compared;
+        swaps_at_power_up = header_swaps;
         reg_expect(3, LREG_SCRAMBLING, 0, 32'h3FF, "lane 2 SCRAMBLING after power-up");
         idle_cycles(20);
         hold_stop = 1;
@@ -1397,6 +1436,17 @@ module rxcfg_tb;
     traffic(9, 5, 4'hF, 13);
     drain_bursts();
     check_counters(4'hF);
+
+    // Header words of lanes 1 to 3 after power-up
+    for (int l = 1; l < 4; l++) begin
+      if (header_compared[l] == compared_at_power_up[l])
+        fail($sformatf("bench: lane %0d compared no header word after power-up", l));
+      if (header_swaps[l] == swaps_at_power_up[l])
+        fail($sformatf("bench: lane %0d had no bank swap with new header words after power-up", l));
+    end
+    $display("header words compared after power-up: lane 1 %0d, lane 2 %0d, lane 3 %0d",
+             header_compared[1] - compared_at_power_up[1], header_compared[2] - compared_at_power_up[2],
+             header_compared[3] - compared_at_power_up[3]);
     drain_by_timeout();
   endtask
 
@@ -2171,6 +2221,10 @@ module rxcfg_tb;
       default: abort($sformatf("unknown test %s", test));
     endcase
     drain_bursts();
+    $display("header words compared: lane 0 %0d, lane 1 %0d, lane 2 %0d, lane 3 %0d",
+             header_compared[0], header_compared[1], header_compared[2], header_compared[3]);
+    $display("bank swaps with new header words: lane 0 %0d, lane 1 %0d, lane 2 %0d, lane 3 %0d",
+             header_swaps[0], header_swaps[1], header_swaps[2], header_swaps[3]);
     finish_run();
   end
 
