@@ -113,12 +113,14 @@ if len(placed) != 1 or not shapes or [cell.name for cell in layout.top_cells()] 
 
 
 def run(name, command, script, suffix, timeout, workdir):
-    """Runs one session and returns (name, passed, summary, log)."""
-    path = os.path.join(workdir, re.sub(r"\W", "_", name) + suffix)
-    with open(path, "w") as out:
-        out.write(script)
+    """Runs one session and returns (name, exit code, trouble, log)."""
+    path = os.path.join(workdir, re.sub(r"\W", "_", name) + (suffix or ".txt"))
+    if script is not None:
+        with open(path, "w") as out:
+            out.write(script)
+        command = command + [path]
     try:
-        done = subprocess.run(command + [path], capture_output=True, text=True, timeout=timeout)
+        done = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     except FileNotFoundError as error:
         return name, False, f"cannot start: {error}", ""
     except subprocess.TimeoutExpired:
@@ -151,7 +153,13 @@ def judge(name, returncode, log, kind):
                 faults.append(f"{counts[0]} partially unannotated drivers")
     if kind == "liberty":
         faults += [line.strip() for line in log.splitlines() if re.search(r"warning", line, re.I)]
+    if kind == "upf":
+        faults += re.findall(r"^FAIL (.*)$", log, re.M)
+        if "clamp check: PASS" not in log and not faults:
+            faults.append("no verdict from the clamp check")
     summary = "; ".join(re.findall(r"^handoff: (?!FAIL|read|link)(.*)$", log, re.M))
+    if kind == "upf":
+        summary = log.strip().splitlines()[0].split(": ", 1)[-1] if log.strip() else ""
     if kind == "spef":
         summary = "; ".join(re.findall(r"^handoff: (\d+ unannotated nets.*)$", log, re.M)
                             + re.findall(r"^Found (\d+ partially unannotated drivers)", log, re.M))
@@ -219,6 +227,14 @@ def main():
             sessions.append((f"sdc {level}_{mode}", "sdc", sta, ".tcl",
                              SDC.format(libs=design(level, "ss"), netlist=view("verilog", f"{level}.v"),
                                         level=level, view=path), [path]))
+    path = view("upf", f"{top}.upf")
+    clamps = [arguments.python, os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_clamps.py"),
+              view("verilog", f"{top}.v"), "--top", top, "--upf", path]
+    for lef in arguments.lef + [view("lef", f"{partition}.lef")]:
+        clamps += ["--lef", lef]
+    for lib in libs["ss"]:
+        clamps += ["--lib", lib]
+    sessions.append((f"upf {top}", "upf", clamps, None, None, [path, view("verilog", f"{top}.v")]))
     path = view("gds", f"{top}.gds")
     sessions.append((f"gds {top}", "gds", [arguments.python], ".py",
                      GDS.format(view=path, level=top, partition=partition), [path]))
