@@ -61,6 +61,7 @@ early-top: $(BUILD)/rxcfg/synth/synth.v
 # Layout: outline, floorplan-sc, place-sc, abstract-sc, floorplan-top, place-top
 include tools/pnr.mk
 include tools/pnr_top.mk
+include tools/handoff.mk
 
 # Netlist simulations that sign-off does not run: reset, clamps and BIST
 include tools/netsim.mk
