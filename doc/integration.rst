@@ -233,6 +233,100 @@ partition on.
 Both banks are free when the run ends, and the lane takes grants again. The
 run ``bist-sim-1`` gives the result on the final netlists.
 
+Views
+-----
+
+The block reaches chip integration as one folder, ``build/handoff/``, which
+``make handoff`` fills from the final layouts of both levels. Every file in it
+can be read by the open tools alone, and none sources a script of the sign-off
+installation. In the table, LEVEL is ``rxcfg`` or ``rxcfg_sc`` and CORNER is
+``ss``, ``tt`` or ``ff``.
+
+============================= ==================================================
+file                          contents
+============================= ==================================================
+``gds/rxcfg.gds``             the top, with the partition's layout as cell
+                              ``rxcfg_sc``
+``lef/LEVEL.lef``             abstract of each level: signal pins, supply pins
+                              (VDD_AO, VDD_SC and VSS at the top, VDD_SC and VSS
+                              at the partition) and obstructions
+``lib/LEVEL_CORNER.lib``      timing view of each level at each corner
+``verilog/LEVEL.v``           final netlist of each level, without supply pins
+``spef/LEVEL_CORNER.spef``    extracted parasitics of each level
+``upf/rxcfg.upf``             power intent of the top
+``sdc/rxcfg_MODE.sdc``        top constraints in ``func``, ``func_sc_off``,
+                              ``scan_shift`` and ``bist``
+``sdc/rxcfg_sc_MODE.sdc``     partition constraints in ``func``, ``scan_shift``
+                              and ``bist``
+============================= ==================================================
+
+The top's netlist holds the partition as ``u_sc``. A chip that times the block
+flat links both netlists and reads the partition's SPEF under ``u_sc``. A chip
+that times it as a macro reads ``lef/rxcfg.lef`` and the top's timing view,
+which already holds the partition through the partition's view of the same
+corner.
+
+Each timing view is written from the routed level with only its own corner
+loaded, and from the functional constraints without the ports' driving cells.
+With several corners loaded, every view would take the slow corner's clock to
+output, which hides hold misses, and the chip's own drivers would be counted
+twice. Exceptions written with ``-through`` or ``-to`` are left out of the
+views. The bounds on the crossings between ``clk_core`` and ``clk_cfg`` and the
+false paths to ``scan_out`` are among them, so the views time those paths in
+full and read pessimistic there.
+
+The kit's extraction rules have one RC corner, so the three SPEF files of a
+level hold the same parasitics. They are named by corner so that a script reads
+them as it reads the timing views.
+
+The constraints are written by the timer from the final database, one session
+a mode, with the clocks propagated. Every query and procedure of the mode's
+files is resolved to names of the final netlist. The port budgets refer to the
+clock pin of the register nearest the mean clock arrival (for example
+``set_input_delay ... -reference_pin`` on a register of ``u_bridge``), so these
+files hold only for the netlist and layout they were written from.
+
+The power intent names RTL objects, the partition ``u_sc`` and the clamp
+enable ``clamp_n``. Synthesis rebuilds ``clamp_n`` as several enable nets (72
+in the current layout), each equal to ``test_mode`` or not
+``u_domain.clamp_active``. ``make clamp-check`` holds the UPF to the final top
+netlist. Every output of ``u_sc`` must pass exactly one clamp gate
+(``u_clamp_*``, an AND2 for clamp value 0), every clamp gate must sit on an
+output of ``u_sc``, and the enable of each, worked out from the cells'
+functions, must open exactly when ``test_mode`` is high or the controller's
+``clamp_active`` is low. The current layout passes with 782 outputs and 782
+clamps. Note that 83 of those outputs reach their clamp through buffers that
+the layout added on the always-on side. Those buffers see a floating input
+while VDD_SC is off, which the clamp simulation does not model.
+
+Checks
+^^^^^^
+
+``make handoff-check`` reads every view back in a fresh session: each level's
+LEF with its netlist in OpenROAD, each Liberty, SDC and SPEF file in OpenSTA
+and the GDS in KLayout. The netlist must link against the cell, memory and
+partition abstracts, and the level's own abstract must have exactly the
+netlist's ports with the same directions. Each Liberty file must load with no
+warning and define its level's cell with ``clk_core``. Each SDC must apply to
+the linked netlist with no warning, so an object that does not exist fails it.
+Each SPEF must annotate every net. A driver pin that has no load (the carry of
+a full adder whose sum alone is used) has no wire and is counted apart (33 at
+the top, 67 in the partition). The GDS must have ``rxcfg`` as its only top cell
+and one placement of a non-empty ``rxcfg_sc``. The UPF is held to the handed
+netlist by the clamp check above. All 23 items pass on the current layout.
+
+``make handoff-check-bad`` copies the folder and damages four views: one net
+dropped from ``spef/rxcfg_sc_ss.spef``, ``grant_valid`` renamed in
+``sdc/rxcfg_func.sdc``, ``strobe_valid`` renamed in ``lef/rxcfg.lef`` and
+``lib/rxcfg_tt.lib`` cut short. It passes only when exactly those four fail.
+``make clamp-check-bad`` runs the clamp check on three copies of the top
+netlist: the clamp of lane 1's demapper data bit 5 removed, the same clamp with
+its enable tied to 1, and an AND gate of the top's own logic renamed as a
+clamp. Each must fail with its own message.
+
+The session logs are kept in ``build/rxcfg/handoff/``, the damaged copies in
+``build/handoff-bad/`` and ``build/rxcfg/clamp-check/``.
+
 Limits
 ------
 
