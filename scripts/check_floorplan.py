@@ -142,17 +142,18 @@ def check_macros(design, sizes, classes, faults):
     for name, (bx0, by0, bx1, by1, master, orient) in boxes.items():
         if bx0 < x0 or by0 < y0 or bx1 > x1 or by1 > y1:
             faults.append(f"macro {name} reaches outside the die")
-        # horizontal room beside the macro: none, or a channel wide enough for taps
+        # horizontal room beside the macro: none, or a channel wide enough for taps.
+        # Toward the core's edge only this macro's keep-out takes room from the rows.
         for side, start, stop in (("west", core_x0, bx0), ("east", bx1, core_x1)):
-            gap = stop - start
+            gap, channel = stop - start, ROW_MIN + MACRO_HALO
             others = [box for other, box in boxes.items() if other != name and box[1] < by1 and box[3] > by0]
             for ox0, oy0, ox1, oy1, _, _ in others:
-                if side == "west" and ox1 <= bx0:
-                    gap = min(gap, bx0 - ox1)
-                if side == "east" and ox0 >= bx1:
-                    gap = min(gap, ox0 - bx1)
-            if 2 * MACRO_HALO + 0.1 < gap < CHANNEL_MIN - 0.1:
-                faults.append(f"macro {name} leaves {gap:.2f} um on its {side}, under a channel of {CHANNEL_MIN} um")
+                if side == "west" and ox1 <= bx0 and bx0 - ox1 < gap:
+                    gap, channel = bx0 - ox1, CHANNEL_MIN
+                if side == "east" and ox0 >= bx1 and ox0 - bx1 < gap:
+                    gap, channel = ox0 - bx1, CHANNEL_MIN
+            if 2 * MACRO_HALO + 0.1 < gap < channel - 0.1:
+                faults.append(f"macro {name} leaves {gap:.2f} um on its {side}, under a channel of {channel} um")
     return boxes
 
 
