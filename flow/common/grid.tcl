@@ -13,12 +13,12 @@ set ::bump_size 14.0
 # 0.44 um below the partition) stays whole under the partition.
 set ::grid_partition_cut 0.4
 
-proc add_core_straps {grid nets} {
+proc add_core_straps {grid nets {m7_offset 2.0}} {
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3 -nets $nets
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513 -nets $nets
-  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch $::grid_m7_pitch -offset 2.0 -nets $nets
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch $::grid_m7_pitch -offset $m7_offset -nets $nets
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
