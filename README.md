@@ -98,6 +98,7 @@ them.
 | `make equiv-final` | the final netlists of both levels against the RTL |
 | `make netsim NETLIST_TOP=... NETLIST_SC=...` | reset, clamp and BIST simulations of netlists |
 | `make scan-sim`, `make flat-timing` | scan shift through every chain, timing across both levels |
+| `make handoff`, `make handoff-check`, `make clamp-check` | views of both levels for chip integration in `build/handoff/`, each read back; the power intent held to the final top netlist |
 | `signoff run signoff/rxcfg_sc.toml`, then `signoff/rxcfg.toml` | sign-off, the partition first |
 | `bash .ci/run` | what CI runs on every change |
 
