@@ -28,6 +28,8 @@ top-layout-2                 rxcfg     final, GDS       +0.042    0         +0.0
 top-layout-3                 rxcfg     final, GDS       +0.070    0         +0.017    3          0        4,446        ``top_layout_3.rst``
 signoff-sc-1                 rxcfg_sc  sign-off         +0.034    0         +0.017    0          0        7,049        ``signoff_sc_1.rst``
 signoff-top-1                rxcfg     sign-off         +0.075    0         +0.016    0          0        4,361        ``signoff_top_1.rst``
+floorplan-fixed-1            rxcfg_sc  GDS and views    +0.019    0         +0.017    0          0        7,164        ``floorplan_fixed_1.rst``
+floorplan-fixed-1            rxcfg     final, GDS       +0.062    0         +0.017    0          0        4,590        ``floorplan_fixed_1.rst``
 clamp-sim-1                  both      final netlists,  n/a       n/a       n/a       n/a        n/a      n/a          ``clamp_sim_1.rst``
                                        clamp simulation
 bist-sim-1                   both      final netlists,  n/a       n/a       n/a       n/a        n/a      n/a          ``bist_sim_1.rst``
