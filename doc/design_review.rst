@@ -111,15 +111,30 @@ F1   The floorplan's drop figures fed each bump over  serious  Each bump is fed 
      VDD_SC read 2.47% and VSS 2.30% against the
      top's 1.9%.
 F2   No VDD_AO bump lies near the middle of the south medium   The band keeps its third VDD_AO strap whole   sign-off ir check of
-     band, which holds about 5,800 cells after repair,         under the partition. A bump site over the     the top
-     and the worst VDD_AO node sits there.                     band was tried and not taken, since it
+     band, which holds about 5,800 cells after                 under the partition. A bump site over the     the top
+     repair, and the worst VDD_AO node sits there.             band was tried and not taken, since it
                                                                raised VDD_SC, the tighter rail.
 F3   110 M4 to M5 VDD_AO vias are missing along the   minor    The straps over lane 0's memories line up     the grid log and the
      east edge of lane 0's descriptor memories.                with their edge.                              grid check
 F4   The floorplan document's regions overlap at the  minor    Document updated to the build.               none
      south-east corner, and its pin text and figures
      trail the build.
-F5   The east strip's 25 um minimum does not follow   minor    None yet: the last bump column needs 14.8    none
-     from the bump footprint.                                  um, and the spare 10 um stays until the
-                                                               partition is next rebuilt.
+F5   The east strip's 25 um minimum does not follow   minor    See F7.                                      none
+     from the bump footprint.
+F6   The partition's grid log has 540 PDN-0110        minor    The memory straps of both levels start       the partition's grid
+     warnings. 330 are M4 to M5 vias at the east               0.2 um into each memory, which keeps every   log, run
+     edge of the mirrored 256x64 memories, where the           strap on the pins of both memory types. The  ``floorplan-fixed-1``
+     last VDD strap overhung the pins by 80 nm. 210            210 crossings remain, and each of those
+     are M5 to M6 vias where an M6 strap crosses the           straps has its vias at the other M6 straps.
+     end of a memory strap over the gap between
+     stacked memories.
+F7   The east strip is about 10 um wider than its     minor    The die is fixed, and the strip is held to   run
+     bump column and its cells need, while the                 the larger of the bump column's reach        ``floorplan-fixed-1``,
+     partition's core is 77.7% full.                           (14.8 um) and a tap-length row beside the    ``make layout-check``
+                                                               partition's keep-out (15.5 um). The
+                                                               partition grows from 172.8 to 182.3 um.
 ==== ================================================ ======== ============================================ ======================
+
+F6 and F7 were not found by that review. They come from the partition's grid
+log and from the sizing in the floorplan document, and they are listed here
+because they belong to the same floorplan.

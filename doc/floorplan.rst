@@ -14,7 +14,7 @@ gate, and carries lane 0's bus from the west column to the east strip.
 
 ::
 
-   0          67.82                                        240.62      266.98
+   0          67.82                                        250.13      266.98
    +--------------+-------------------------------------------+----------+ 133.38
    | ingress,     | rxcfg_sc (VDD_SC)                         | east     |
    | strobe input | lane 3 | lane 2 | lane 1                  | strip:   |
@@ -28,27 +28,29 @@ gate, and carries lane 0's bus from the west column to the east strip.
    | clock gate, lane 0's bus to the east strip               |          |
    +----------------------------------------------------------+----------+ 0
 
-All sizes below come from the run ``make outline`` on the synthesized netlists
-of both levels (39,709 cells in ``rxcfg_sc``, 19,846 in ``rxcfg``). Its report is
-``build/rxcfg/outline/outline.rpt`` and its numbers are written to
+The die is fixed at 266.976 um by 133.38 um, and a change of the netlists no
+longer moves it. The run ``make outline`` divides it into the regions below. It
+reads only the technology and the memories' LEF, writes its report to
+``build/rxcfg/outline/outline.rpt`` and its numbers to
 ``build/rxcfg/outline/outline.tcl``, which the floorplans of both levels read,
 so the partition's rectangle and the top's outline always come from the same
-figures.
+figures. The locked limits hold the die's area between 35,250 and 35,970 um2.
 
 An earlier floorplan put lane 0 in a column east of the partition, between the
 partition and the east pins. It did not route, because about 970 bus signals
 had to cross a column whose memories closed M1 to M4 over most of its height.
 The run record ``runs/top_layout_1.rst`` compares the two.
 
-Sizing
-------
+Die size
+--------
 
-The core is sized so that cells and memories fill 62% of it after scan
-insertion and before the clock tree. The netlists have plain flip-flops, so
-every flip-flop is counted at the area of its scan twin (``DFFHQNx1`` at
-``SDFHx1``, and so on). Taps are counted too, since they take row space. The
-top's gates are given to the regions in which the floorplan will put them (see
-the regions below).
+The die was sized once, at RTL freeze, so that cells and memories fill 62% of
+the core after scan insertion and before the clock tree. The netlists of that
+freeze had 39,709 cells in ``rxcfg_sc`` and 19,846 in ``rxcfg``. They have
+plain flip-flops, so every flip-flop is counted at the area of its scan twin
+(``DFFHQNx1`` at ``SDFHx1``, and so on). Taps are counted too, since they take
+row space. The top's gates are given to the regions in which the floorplan
+puts them (see the regions below).
 
 ======================================= ===========
 content                                 area (um2)
@@ -67,7 +69,12 @@ The core then needs 21,551 / 0.62 = 34,760 um2. With a core margin m of
 1.08 um (four rows) on every side and a core height H, a 2:1 die means
 (2 H + 2 m) H = 34,760, which gives H = 131.2 um. We round H to whole rows
 (131.22 um, 486 rows) and the die width to 0.432 um, so the core is 264.82 um by
-131.22 um and fills 62.0%.
+131.22 um and fills 62.0%. The die is then 266.976 um by 133.38 um
+(35,609 um2, aspect 2.002), and these are the figures that the outline now
+holds.
+
+Regions
+-------
 
 The band, the columns and the partition follow:
 
@@ -87,34 +94,59 @@ The band, the columns and the partition follow:
   x = 67.824 um. The ingress and the strobe input share the column, north of
   lane 0's memories. The column's cells then fill 52% of the room that the
   memories leave.
-- The partition and the east strip share the remaining 198.07 um. We give both
-  the same cell density over the room that the partition's memories leave
-  (0.478), and the partition would then be 195.6 um wide. The outline holds the
-  east strip to at least 25 um, far more than its cells need (at 62% they would
-  take 6.3 um). That bound wins, and the partition is 172.8 um wide.
+- The partition takes the rest of the width up to the east strip, which is
+  held to the larger of two bounds. The last bump column stands over the strip
+  on VDD_AO, and its footprints reach from x = 251.49 um to the core's edge at
+  265.90 um. With the 0.4 um by which the top's straps stop short of the
+  partition (see the power grid below), that takes 14.81 um. The strip's rows
+  lie east of the partition's 1 um keep-out, and a row under 14 um gets no tap
+  and is cut, so the strip needs 14 + 1 + 0.5 = 15.5 um. The rows bound wins,
+  and the partition's east edge snaps down to x = 250.128 um, which leaves
+  15.77 um of strip. Its cells need far less (at 62% they would take 6.3 um).
 
-The 25 um was set as room for the last bump column, and it is more than that
-column needs. Its footprints reach from x = 251.49 um to the core's edge at
-265.90 um, which is 14.4 um of strip, and the top's straps are cut 0.4 um short
-of the partition (see the power grid below), so 14.8 um would do. About 10 um of
-the strip is therefore spare. The partition keeps the width it was built with.
-Given those 10 um, its core would be about 73% full instead of 77.7%, but that
-needs a new partition and a new top.
+The partition is 182.304 um wide and 117.18 um tall. With the freeze figures
+its cells and memories fill 73.6% of its core, and the placed partition of the
+run ``floorplan-fixed-1`` reads 0.757 at placement.
+
+Until that run the east strip was held to at least 25 um, which was meant as
+room for the last bump column, and the partition was 172.8 um wide (77.7% of
+its core with the freeze figures). A first try of the fixed outline ended the
+partition at the bump bound alone (east edge 250.992 um, 14.90 um of strip).
+The strip's rows were then 13.9 um wide and were cut, so that the strip's 461
+um2 of cells had 192 um2 of rows, and the top's grid stage stopped on the
+region's utilization.
 
 ============= ================== ================ ===============================
 region        x (um)             y (um)           contents
 ============= ================== ================ ===============================
 die           0 to 266.976       0 to 133.38
-core          1.08 to 265.896    1.08 to 132.30   62.0% full
+core          1.08 to 265.896    1.08 to 132.30   62.0% full at RTL freeze
 west column   1.08 to 67.824     15.12 to 132.30  lane 0, ingress, strobe input
-south band    1.08 to 240.624    1.08 to 15.12    register port, control, bus
-partition     67.824 to 240.624  15.12 to 132.30  77.7% of its core
-east strip    240.624 to 265.896 1.08 to 132.30   clamps, output registers
+south band    1.08 to 250.128    1.08 to 15.12    register port, control, bus
+partition     67.824 to 250.128  15.12 to 132.30  73.6% of its core at freeze
+east strip    250.128 to 265.896 1.08 to 132.30   clamps, output registers
 ============= ================== ================ ===============================
 
-The west column takes the width that the east column had before and the east
-strip that of the former west strip, so the partition keeps its rectangle and
-moves east by 41.47 um.
+When lane 0 moved from an east column to the west column, the partition moved
+east by 41.47 um and kept its rectangle.
+
+.. image:: images/rxcfg_regions.png
+   :alt: Placed top with the partition's placement inside it, cells coloured by region and lane
+
+The picture shows the placed top of the run ``floorplan-fixed-1`` with the
+partition's own placement drawn inside its rectangle. Lane 0 is dark blue and
+the ingress, the strobe input and the grant clamps light blue, lanes 3, 2 and 1
+are purple, green and orange from west to east, the east strip is red and the
+south band grey. Memories are outlined. It is drawn from the two placed DEFs::
+
+   python3 scripts/draw_regions.py build/rxcfg/place/place.def \
+     build/rxcfg_sc/place/place.def --outline build/rxcfg/outline/outline.tcl \
+     --lef "$FLOW_HOME/platforms/asap7/lef/*.lef" \
+     --lef build/rxcfg_sc/abstract/rxcfg_sc.lef -o doc/images/rxcfg_regions.png
+
+Cells that synthesis or repair named freely take the colour of most of their
+neighbours on small nets, so a few repeaters of lane 0's bus show up blue in the
+band.
 
 Lanes
 -----
@@ -142,7 +174,7 @@ on M2 to M6. Lane 0's memories then reach y = 111.47 um.
 
 A row piece under 14 um next to a memory gets no tap, so memories are either
 flush with each other or at least 16 um apart. The three columns of the
-partition are spread evenly with gaps of 17.58 um, and lane 0 has 16.79 um to
+partition are spread evenly with gaps of 19.97 um, and lane 0 has 16.79 um to
 the west and 16.51 um to the partition. If the numbers ever leave less, the
 last column closes up to the east edge. If the partition grows to 134 um, the
 lanes go back to bands with one row of memories each. Every memory has a 1 um
@@ -158,10 +190,11 @@ ports                                            top edge                      p
                                                  memories (113.5 to 132.3 um)
 ``dmap_*``, ``dscr_*``, ``ldpc_*``, lane 0       east, 0 to 17.1 um
 ``dmap_*``, ``dscr_*``, ``ldpc_*``, lanes 1 to 3 east, 17.1 to 130.3 um        east, 2.08 to 115.12 um
-``cfg_*``, clocks, resets, ``test_mode``          south, 119.7 to 188.8 um
+``cfg_*``, clocks, resets, ``test_mode``          south, 122.5 to 195.4 um
 ``scan_*``                                       south                         south
-``reg_*``, ``lane_available``, ``lane_idle``,                                  south, 41.4 to 117.6 um
-``clk_core``, ``rst_sc_n``, ``test_mode``                                      (two at 2.0 um)
+``reg_*``, ``lane_available``, ``lane_idle``,                                  south, 42.9 to 116.4 um
+``clk_core``, ``rst_sc_n``, ``test_mode``                                      (two at 2.1 um, one at
+                                                                               140.6 um)
 ================================================ ============================= ========================
 
 Positions on the partition's edge are in the partition's own coordinates (its
@@ -189,10 +222,11 @@ memories, from 98.41 to 115.02 um in the partition (113.53 to 130.14 um in the
 top), within ``partition_grant_low`` and ``partition_grant_high`` of the
 outline. The ingress therefore reaches them without crossing lane 0's memories
 (top 111.47 um, keep-out 112.47 um). The partition's east pins are spread over
-2.08 to 115.12 um of its edge. Its register pins lie between 41.4 and 117.6 um
+2.08 to 115.12 um of its edge. Its register pins lie between 42.9 and 116.4 um
 of its south edge, except ``reg_wdata[29]`` and ``reg_wdata[30]``, which sit at
-its south-west corner (x = 69.9 um in the top). Those two run about 70 um
-through the band to the register port.
+its south-west corner (x = 70.0 um in the top), and ``reg_rdata[30]`` at
+140.6 um (208.4 um in the top). The first two run about 70 um through the band
+to the register port.
 
 Regions of the top
 ------------------
@@ -244,7 +278,8 @@ M1    followpins         0.018      0.54
 M2    followpins         0.018      0.54
 M5    straps             0.12       1.8        1.08 over the memories
 M6    straps             0.288      2.7
-M7    straps             0.544      5.4        the partition's supply pins
+M7    straps             0.544      5.4        the partition's supply pins,
+                                                  centred on its core
 M8    straps, top only   1.6        5.4        via to M7 at a cut pitch of 0.08
 M9    straps, top only   1.6        5.4        via to M8 at a cut pitch of 0.114
 ===== ================== ========== ========== ======================================
@@ -258,10 +293,25 @@ The memories' supply pins run on M4 and join the M5 straps. The vias from M6 to
 M7 use a cut pitch of 0.08 um, because the default array places V6 cuts closer
 than the 45 nm the rules allow. The memories' grid keeps a halo of half the row
 keep-out, so that the first rail past the keep-out still gets its via to M5.
-In the top, the memories' straps start 0.2 um into each memory. With the
-partition's 0.3 um, the last VDD strap over a 256x64 memory ended 80 nm past
-its pins, and 110 of lane 0's pins went without that via. The partition's grid
-still uses 0.3 um (see the open items).
+The memories' M5 straps start 0.2 um into each memory at both levels. The
+supply pins stop 48 nm inside the memory's side edges, and a strap gets its via
+only where it lies wholly on a pin. Offsets from 0.108 to 0.22 um keep all
+sixteen pairs over a 256x64 memory on its pins. At 0.3 um the last VDD strap
+ended 80 nm past them, and 330 of the partition's pins (110 of lane 0's in the
+top) went without that via.
+
+The grid log of the partition still has 210 PDN-0110 warnings, all of them M5
+to M6. Memory straps end at the memory's edge, and where a core M6 strap lies
+over the 0.576 um gap between stacked memories, or over the top edge of the
+header memories, it overlaps the strap's end by only 45 to 51 nm. Every such
+strap has its vias at the other M6 straps that cross it, about fifteen over a
+256x64 memory. The top's memories sit elsewhere on the M6 pitch, and its log
+has none.
+
+The partition's M7 straps are centred on its core, so that its first and last
+VDD_SC straps lie 0.97 um from the core's edges. With the top's offset of
+2.0 um the partition's east edge lay 4.6 um past its last VDD_SC strap, and the
+grid stage read 2.90 mV there instead of 2.24 mV.
 
 In the top, M8 and M9 are first drawn as VDD_AO and VSS over the whole die.
 Over the partition the VDD_AO straps are handed to VDD_SC and end 0.4 um short
@@ -299,8 +349,8 @@ The analysis at the grid stage tries 4 to 6 VDD_SC sites and 2 to 6 VDD_AO
 sites. It also tries giving one partition site of the lowest row to VDD_AO for
 the band, since those footprints reach 5 um into the band. Of the trials within
 0.1 mV of the least worst drop, it keeps the one with the least sum of the
-three rails' drops. The run ``top-layout-3`` chose the same map as before, with
-no band site:
+three rails' drops. The runs ``top-layout-3`` and ``floorplan-fixed-1`` chose
+the same map as before, with no band site:
 
 ========== ======= ======= ======== ======== ======== ========
 y (um)     x 8.49  x 58.49 x 108.49 x 158.49 x 208.49 x 258.49
@@ -326,26 +376,26 @@ current of ``u_sc`` in the top. The partition is fed where the top's M8 straps
 cross its M7 straps, and the top at the bump points above. Drops are at the
 slow corner's 0.63 V. The final stage runs the same analysis again on the
 routed top, with its repair buffers and clock tree, at the bumps that the grid
-stage chose. The top's figures are those of the run ``top-layout-3``, and the
-partition's are from the build of the partition that it reads.
+stage chose. The figures are those of the run ``floorplan-fixed-1``.
 
 ============ ======= ============ ======== =========== ========
 level        net     power (mW)   drop mV  drop %      limit %
 ============ ======= ============ ======== =========== ========
-partition    VDD_SC  59.5         1.90     0.30        0.5
-partition    VSS     59.5         1.91     0.30        0.5
-top, grid    VDD_AO  20.3         6.78     1.08        1.9
-top, grid    VDD_SC  59.5         10.38    1.65        1.9
-top, grid    VSS     79.8         9.67     1.53        1.9
-top, routed  VDD_AO  21.8         9.53     1.51        1.9
-top, routed  VDD_SC  59.5         10.38    1.65        1.9
-top, routed  VSS     81.4         10.02    1.59        1.9
+partition    VDD_SC  59.5         2.24     0.36        0.5
+partition    VSS     59.5         2.30     0.37        0.5
+top, grid    VDD_AO  20.3         7.06     1.12        1.9
+top, grid    VDD_SC  59.5         10.09    1.60        1.9
+top, grid    VSS     79.8         9.33     1.48        1.9
+top, routed  VDD_AO  21.7         10.08    1.60        1.9
+top, routed  VDD_SC  59.5         10.09    1.60        1.9
+top, routed  VSS     81.3         9.89     1.57        1.9
 ============ ======= ============ ======== =========== ========
 
-The worst VDD_AO point of the routed top lies in the band under the partition,
-at x = 115 um. The band now holds 4,860 cells, 4,437 of them under the
-partition, most of them repeaters of lane 0's bus that the spread copy does
-not have yet. Giving the band the site at
+The partition's worst points lie along its east edge, among lane 1's streamer
+registers next to the east pins. The worst VDD_AO point of the routed top lies
+in the band under the partition, at x = 131 um. The band holds 4,765 cells
+under the partition, most of them repeaters of lane 0's bus that the spread
+copy does not have yet. In the run ``top-layout-3``, giving the band the site at
 (158.49, 16.69) lowered that point's drop by about 2.3 mV in a trial on the
 routed top, but raised VDD_SC by 0.6 mV, and VDD_SC is the rail closest to
 its limit, so the site stays with VDD_SC.
@@ -439,10 +489,9 @@ Open items
 - The flow's drops use an estimated activity at the slow corner's voltage.
   Sign-off's use the testbench's workload at the typical corner (see the grid
   analysis).
-- The partition's memory grid still starts its straps 0.3 um into each memory,
-  and its grid log has 540 missing M4 to M5 vias of the same kind. The top's
-  offset of 0.2 um should go into the partition when it is next built.
-- About 10 um of the east strip is spare (see the sizing), room that the
-  partition could take when it is next built.
+- The partition's grid log keeps 210 M5 to M6 warnings where M6 straps cross
+  the ends of memory straps (see the power grid).
+- The layouts of the fixed outline (run ``floorplan-fixed-1``) have not been
+  through sign-off. The sign-off figures above are those of ``top-layout-3``.
 - The top has no supply pins of its own. It is fed at the bumps, so its grid
   check runs without terminals.
