@@ -32,7 +32,7 @@ own run.
 | Strobe to first east word at most 8 cycles, equal for every lane | 8 cycles on every bus of every lane | testbench `workload` |
 | Full-band commit within 412 cycles (W = 16) | 265 cycles | testbench `workload` |
 | SLVT at most 25% of cells | 5.6% partition, 3.0% top | layout final reports, `sc-layout-5`, `top-layout-3` |
-| 2:1 outline, long side east-west, 62% starting utilization | 266.98 x 133.38 um (2.002), 62.0% at the floorplan | `make outline`, sign-off goal `die_aspect_ratio` |
+| 2:1 outline, long side east-west, 62% starting utilization | 266.98 x 133.38 um (2.002), fixed since RTL freeze, when it gave 62.0% | floorplan document, sign-off goals `die_aspect_ratio` and `die_area_um2` |
 | Register port and test pins south; grant and strobe west; buses east | held by the floorplan check | `make layout-check` |
 | Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no signal above M7 | sign-off `routing` |
 | Static IR at most 3% per rail at 1.25 times peak (top 1.9%, partition 0.5% at the workload) | partition VDD_SC 0.12%; top VDD_AO 0.92%, VSS 0.97%, VDD_SC 0.90% (with the partition's load, see below) | sign-off `rxcfg_sc`; top `--only power,ir` of `top-layout-3` |
@@ -68,9 +68,10 @@ Open:
   count the partition's load on VDD_SC (it reads 0% there). The 0.90% above
   comes from a top-only power and ir run taken while the partition's run still
   matched its GDS.
-- The east strip is about 10 um wider than its bump column needs, and the
-  partition's grid reports 540 missing M4 to M5 vias at memory pin edges; both
-  wait for the next partition build.
+- The layouts of the fixed outline (run `floorplan-fixed-1`), which give the
+  partition 9.5 um of the east strip and its memory straps their missing vias,
+  have not been through sign-off. The figures above are those of the earlier
+  layouts.
 - Mutant survivors that no legal input can reach, and branches left
   uncovered, are listed in the test plan (`tb/README.rst`).
 - The TB header words 0 to 3 of the header macro are written for every grant
