@@ -231,7 +231,7 @@ def main():
         for load, pin in loads.get(net, []):
             load_cell = instances[load][0]
             if BUFFER_CELL.match(load_cell) or INVERTER_CELL.match(load_cell):
-                output = [net for net in instances[load][1].get("Y", [])]
+                output = instances[load][1].get("Y")
                 yield from forward(output[0], path + [load]) if output else [(load, pin, path)]
             else:
                 yield load, pin, path
