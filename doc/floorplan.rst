@@ -224,7 +224,7 @@ outline. The ingress therefore reaches them without crossing lane 0's memories
 (top 111.47 um, keep-out 112.47 um). The partition's east pins are spread over
 2.08 to 115.12 um of its edge. Its register pins lie between 42.9 and 116.4 um
 of its south edge, except ``reg_wdata[29]`` and ``reg_wdata[30]``, which sit at
-its south-west corner (x = 70.0 um in the top), and ``reg_rdata[30]`` at
+its south-west corner (x = 69.9 um in the top), and ``reg_rdata[30]`` at
 140.6 um (208.4 um in the top). The first two run about 70 um through the band
 to the register port.
 
