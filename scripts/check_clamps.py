@@ -261,6 +261,8 @@ def main():
                               f"{isolation['clamp']}")
             if path:
                 through_buffers += 1
+                faults.append(f"{partition}/{port} reaches {gate} through {len(path)} cells on the always-on side "
+                              f"({path[0]} first), whose inputs float while the domain is off")
             if gate in clamped:
                 faults.append(f"{gate} clamps both {clamped[gate]} and {port}")
             clamped[gate] = port
