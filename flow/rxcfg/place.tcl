@@ -29,6 +29,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Result: $held clamps and clock gate held"
 
+# Each partition output drives its clamp alone. A buffer or hold cell on that
+# net would sit on VDD_AO with its input floating while VDD_SC is off, so
+# repair works on the clamp's output instead.
+set isolated 0
+foreach iterm [[[ord::get_db_block] findInst u_sc] getITerms] {
+  set net [$iterm getNet]
+  if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+    $net setDoNotTouch 1
+    incr isolated
+  }
+}
+puts "Result: $isolated partition output nets held"
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 release_regions
 estimate_parasitics -placement
