@@ -34,4 +34,6 @@ clamp-sim-1                  both      final netlists,  n/a       n/a       n/a 
                                        clamp simulation
 bist-sim-1                   both      final netlists,  n/a       n/a       n/a       n/a        n/a      n/a          ``bist_sim_1.rst``
                                        BIST simulation
+ir-1                         both      sign-off power   n/a       n/a       n/a       n/a        n/a      n/a          ``ir_1.rst``
+                                       and ir
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================
