@@ -19,6 +19,19 @@ BENCH_TOP := $(call json,design.json,bench top)
 BENCH_FILES := $(filter-out $(TOP_RTL),$(call json,design.json,bench files))
 CORE_PERIOD_NS := 0.952
 
+# Content stamps
+# A checkout gives every source a new date, and build/ may outlive it, so the
+# stages depend on a stamp of their sources and settings, not on their dates.
+# $(call stamp,NAME,FILES,SETTINGS) gives the stamp's path and rewrites it only
+# when the hash of the files' content and the settings' text changes. Rules
+# write it as $$(call stamp,...), which is expanded once every setting is read.
+.SECONDEXPANSION:
+STAMP_DIR = $(BUILD)/stamps
+stamp_missing = $(filter-out $(wildcard $(1)),$(1))
+stamp = $(if $(call stamp_missing,$(2)),$(error stamp $(1): no $(call stamp_missing,$(2))))$(shell \
+	mkdir -p $(STAMP_DIR) && hash=$$({ printf '%s\n' '$(subst ','\'',$(3))'; sha256sum $(2) </dev/null; } | sha256sum | cut -c1-64) \
+	&& { test "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$hash" || echo "$$hash" > $(STAMP_DIR)/$(1); })$(STAMP_DIR)/$(1)
+
 TOP_SDC_FILES := $(filter-out constraints/rxcfg_sc_%,$(wildcard constraints/*.sdc))
 SC_SDC_FILES := $(wildcard constraints/rxcfg_sc_*.sdc) \
 	constraints/rxcfg_core_clock.sdc constraints/rxcfg_queries.sdc constraints/rxcfg_environment.sdc
@@ -39,7 +52,7 @@ MACRO_MODELS := $(MACROS:%=tb/models/%.v)
 
 lib: $(MACRO_LIBS)
 
-$(BUILD)/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/strip_macro_power.py
+$(BUILD)/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $$(call stamp,lib,scripts/strip_macro_power.py)
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/strip_macro_power.py $< $@
 
@@ -68,3 +81,35 @@ include tools/netsim.mk
 
 # Scan shift simulation and flat timing across the hierarchy
 include tools/dft_sta.mk
+
+# Final layouts against the targets that sign-off does not measure
+.PHONY: targets-check targets-check-bad signoff
+targets-check:
+	$(PYTHON) scripts/check_targets.py $(BUILD)
+
+# Bad inputs: reports with an SLVT share of 30%, 25 ps of register skew in the
+# partition and the partition's registers 40 ps late at the top, and then with
+# the partition's clock report missing
+TARGETS_BAD := $(BUILD)/targets-check/bad
+
+targets-check-bad:
+	@rm -rf $(TARGETS_BAD) && mkdir -p $(TARGETS_BAD)/rxcfg/outline
+	for level in rxcfg_sc rxcfg; do mkdir -p $(TARGETS_BAD)/$$level/final && \
+	  cp $(BUILD)/$$level/final/final.rpt $(BUILD)/$$level/final/clock_tree.rpt $(TARGETS_BAD)/$$level/final/; done
+	cp $(BUILD)/rxcfg/outline/outline.rpt $(TARGETS_BAD)/rxcfg/outline/
+	sed 's/^\(partition registers\|slow partition registers ns\) .*/slow partition registers ns  0.480/' \
+	  $(BUILD)/rxcfg/final/clock_balance.rpt > $(TARGETS_BAD)/rxcfg/final/clock_balance.rpt
+	sed -i 's/^share SL .*/share SL   0.300/' $(TARGETS_BAD)/rxcfg/final/final.rpt
+	sed -i 's/^slow register spread ns .*/slow register spread ns   0.025/' $(TARGETS_BAD)/rxcfg_sc/final/clock_tree.rpt
+	$(PYTHON) scripts/check_targets.py $(TARGETS_BAD) > $(TARGETS_BAD)/report.txt; test $$? -eq 1
+	@cat $(TARGETS_BAD)/report.txt
+	test "$$(grep -c '^MISS' $(TARGETS_BAD)/report.txt)" -eq 3
+	rm $(TARGETS_BAD)/rxcfg_sc/final/clock_tree.rpt
+	! $(PYTHON) scripts/check_targets.py $(TARGETS_BAD)
+	@echo "targets-check-bad: both bad inputs failed as expected"
+
+# Whole sign-off from the sources: both levels to GDS with their ECO stages,
+# sign-off of the partition and then of the top, and the project's own checks
+# on the final netlists. Figures go to build/signoff_summary.txt.
+signoff:
+	BUILD=$(BUILD) MAKE="$(MAKE)" bash scripts/signoff_all.sh

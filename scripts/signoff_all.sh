@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+# Both levels from their sources to GDS, sign-off of each, and the project's own checks
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+make=${MAKE:-make}
+summary=$build/signoff_summary.txt
+
+# Sign-off reads the layouts under build/, so the build folder must be that one
+mkdir -p "$build"
+if [ "$(realpath build 2>/dev/null)" != "$(realpath "$build")" ]; then
+  echo "signoff_all: build/ is not $build, so sign-off would judge other layouts"
+  exit 1
+fi
+
+final_sc=$build/rxcfg_sc/final/rxcfg_sc
+final_top=$build/rxcfg/final/rxcfg
+failed=0
+: > "$summary"
+
+record() {
+  echo "$1" | tee -a "$summary"
+  shift
+  for line in "$@"; do
+    echo "    $line" | tee -a "$summary"
+  done
+}
+
+# step NAME FIGURES-FUNCTION COMMAND...
+step() {
+  local name=$1 figures=$2
+  shift 2
+  local log=$build/signoff_logs/$name.log
+  local start=$SECONDS
+  mkdir -p "$build/signoff_logs"
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1 && "$figures" "$log" > "$log.figures"; then
+    mapfile -t lines < "$log.figures"
+    record "PASS $name ($((SECONDS - start)) s)" "${lines[@]}"
+  else
+    failed=$((failed + 1))
+    "$figures" "$log" > "$log.figures" 2>&1
+    mapfile -t lines < "$log.figures"
+    record "FAIL $name ($((SECONDS - start)) s), log $log" "${lines[@]}"
+    tail -n 20 "$log" | sed 's/^/    /'
+  fi
+}
+
+# Figures of each step; a non-zero exit fails the step
+layout_figures() {
+  for level in rxcfg_sc rxcfg; do
+    grep -h -E 'slow setup WNS|fast hold WNS|^cells |share SL' "$build/$level/final/final.rpt" \
+      | sed "s/^/$level: /" || return 1
+  done
+}
+
+signoff_figures() {
+  local verdict
+  verdict=$(grep -E '^SIGNOFF ' "$1" | tail -n 1)
+  echo "${verdict:-no verdict line}"
+  case $verdict in
+    "SIGNOFF PASS"*) return 0 ;;
+    *) return 1 ;;
+  esac
+}
+
+scan_figures() {
+  echo "$(grep -c -E '^chain +[0-9]+: .*delivered after exactly' "$1") chains delivered their pattern"
+  grep -h -E 'scan_shift: (PASS|FAIL)' "$1"
+}
+
+netsim_figures() {
+  grep -h -E '^[a-z_]+: exit|: (PASS|FAIL)' "$1"
+  test "$(grep -c -E '^[a-z_]+_tb: PASS|: PASS' "$1")" -ge 4
+}
+
+flat_figures() {
+  local table=$build/flat/summary.txt
+  grep -h ' setup .* hold ' "$table" || return 1
+  ! grep -h ' setup .* hold ' "$table" | grep -v -q 'setup .*(0 failing).*hold .*(0 failing)'
+}
+
+targets_figures() {
+  grep -E '^(pass|MISS)|check_targets:' "$1"
+  grep -q 'check_targets: PASS' "$1"
+}
+
+step layout layout_figures "$make" lib synth final-sc views-sc final-top gds-top
+if [ "$failed" -gt 0 ]; then
+  record "make signoff: FAIL, no layout, so nothing else was run"
+  exit 1
+fi
+
+# One whole sign-off run at a time, the partition first, since the top's
+# levels check reads the partition's run
+step signoff_rxcfg_sc signoff_figures signoff run signoff/rxcfg_sc.toml
+step signoff_rxcfg signoff_figures signoff run signoff/rxcfg.toml
+
+step scan_sim scan_figures "$make" scan-sim SCAN_NETLIST_TOP="$final_top.v" SCAN_NETLIST_SC="$final_sc.v"
+step netsim netsim_figures "$make" netsim NETLIST_TOP="$final_top.v" NETLIST_SC="$final_sc.v"
+step flat_timing flat_figures "$make" flat-timing FLAT_NETLIST_TOP="$final_top.v" FLAT_NETLIST_SC="$final_sc.v" \
+  FLAT_SPEF_TOP_slow="$final_top.spef" FLAT_SPEF_TOP_fast="$final_top.spef" \
+  FLAT_SPEF_SC_slow="$final_sc.spef" FLAT_SPEF_SC_fast="$final_sc.spef" FLAT_CLOCK_TREE_BUILT=1
+step targets targets_figures "$make" targets-check
+
+if [ "$failed" -eq 0 ]; then
+  record "make signoff: PASS, every step passed"
+else
+  record "make signoff: FAIL, $failed step(s) failed"
+fi
+echo "summary in $summary"
+[ "$failed" -eq 0 ]
