@@ -54,6 +54,20 @@ export MACRO_POWER_W := fakeram_256x64 1.4e-3 fakeram_32x46 0.5e-3
 
 FLOW_LIBRARY := $(wildcard flow/common/*.tcl)
 
+# Content stamps of the stages
+# Every stage reads the settings below, its level's constraints, its own
+# script and the flow library. The thread count is left out.
+LAYOUT_SETTINGS = $(foreach name,PLATFORM_DIR PNR_VT MACRO_LEFS \
+  TAP_CELL_NAME DONT_USE_CELLS PARTITION_INSTANCE PLACE_SITE MACRO_HALO_X MACRO_HALO_Y IO_PLACER_H IO_PLACER_V \
+  SUPPLY_VOLTS POWER_ACTIVITY CLOCK_SLEW PLACE_DENSITY SC_CHAINS AO_CHAINS MACRO_POWER_W CTS_ARGS ROUTE_ADJUSTMENT,$(name)=$($(name)))
+$(PARTITION)_SDC_FILES = $($(PARTITION)_SDC) $(SC_SDC_FILES)
+$(TOP)_SDC_FILES = $($(TOP)_SDC) $(TOP_SDC_FILES)
+
+# stage_stamp LEVEL, STAGE[, MORE FILES]
+stage_stamp = $(call stamp,$(1).$(2),flow/$(1)/$(2).tcl $(FLOW_LIBRARY) $($(1)_SDC_FILES) $(3), \
+  $(LAYOUT_SETTINGS) sdc=$($(1)_SDC) libs=$($(1)_LIBS) ir=$($(1)_IR_LIMIT_PCT) \
+  corners=$(if $(filter $(2),$($(1)_CORNER_STAGES)),$($(1)_CORNERS)) eco=$(ECO_EDITS))
+
 # One stage of one level: $(call pnr_stage,LEVEL,STAGE,PREVIOUS[,SDC])
 define pnr_stage
 	@mkdir -p $(BUILD)/$(1)/$(2)
@@ -97,31 +111,31 @@ scan-top: $(BUILD)/$(TOP)/scan/scan.odb
 grid-top: $(BUILD)/$(TOP)/grid/grid.odb
 place-top: $(BUILD)/$(TOP)/place/place.odb
 
-$(OUTLINE_TCL): flow/$(TOP)/outline.tcl flow/common/procs.tcl flow/common/floorplan.tcl flow/common/grid.tcl tools/pnr.mk
+$(OUTLINE_TCL): $$(call stamp,$(TOP).outline,flow/$(TOP)/outline.tcl flow/common/procs.tcl \
+    flow/common/floorplan.tcl flow/common/grid.tcl,$$(LAYOUT_SETTINGS))
 	@mkdir -p $(dir $@)
 	RESULTS_DIR=$(BUILD)/$(TOP) DESIGN_NAME=$(TOP) ADDITIONAL_LEFS="$(MACRO_LEFS)" \
 	  $(PNR) -exit flow/$(TOP)/outline.tcl > $(dir $@)/outline.log 2>&1 \
 	  || { tail -30 $(dir $@)/outline.log; exit 1; }
 	@cat $(basename $@).rpt
 
-$(BUILD)/$(PARTITION)/floorplan/floorplan.odb: $(OUTLINE_TCL) $(PARTITION_NETLIST) $(PARTITION_SDC) $($(PARTITION)_SDC) \
-    flow/$(PARTITION)/floorplan.tcl $(FLOW_LIBRARY)
+$(BUILD)/$(PARTITION)/floorplan/floorplan.odb: $(OUTLINE_TCL) $(PARTITION_NETLIST) $$(call stage_stamp,$(PARTITION),floorplan)
 	$(call pnr_stage,$(PARTITION),floorplan,)
 
-$(BUILD)/$(PARTITION)/scan/scan.odb: $(BUILD)/$(PARTITION)/floorplan/floorplan.odb flow/$(PARTITION)/scan.tcl $(FLOW_LIBRARY)
+$(BUILD)/$(PARTITION)/scan/scan.odb: $(BUILD)/$(PARTITION)/floorplan/floorplan.odb $$(call stage_stamp,$(PARTITION),scan)
 	$(call pnr_stage,$(PARTITION),scan,floorplan)
 
-$(BUILD)/$(PARTITION)/grid/grid.odb: $(BUILD)/$(PARTITION)/scan/scan.odb flow/$(PARTITION)/grid.tcl $(FLOW_LIBRARY)
+$(BUILD)/$(PARTITION)/grid/grid.odb: $(BUILD)/$(PARTITION)/scan/scan.odb $$(call stage_stamp,$(PARTITION),grid)
 	$(call pnr_stage,$(PARTITION),grid,scan)
 
-$(BUILD)/$(PARTITION)/place/place.odb: $(BUILD)/$(PARTITION)/grid/grid.odb flow/$(PARTITION)/place.tcl $(FLOW_LIBRARY)
+$(BUILD)/$(PARTITION)/place/place.odb: $(BUILD)/$(PARTITION)/grid/grid.odb $$(call stage_stamp,$(PARTITION),place)
 	$(call pnr_stage,$(PARTITION),place,grid)
 
 # The timing view is read without the ports' driving cells, which the model
 # would otherwise count into every arc
-$(ABSTRACT_DIR)/$(PARTITION).sdc: $(PARTITION_SDC)
+$(ABSTRACT_DIR)/$(PARTITION).sdc: $$(call stamp,$(PARTITION).views_sdc,$(PARTITION_SDC))
 	@mkdir -p $(dir $@)
-	printf 'set rxcfg_views_without_drivers 1\nsource %s\n' $(abspath $<) > $@
+	printf 'set rxcfg_views_without_drivers 1\nsource %s\n' $(PARTITION_SDC) > $@
 
 cts-sc: $(BUILD)/$(PARTITION)/clock/clock.odb
 route-sc: $(BUILD)/$(PARTITION)/route/route.odb
@@ -131,7 +145,7 @@ views-sc: $(foreach corner,ss tt ff,$(ABSTRACT_DIR)/$(PARTITION)_$(corner).lib)
 image-sc: $(ROUTED_IMAGE)
 cts-top: $(BUILD)/$(TOP)/clock/clock.odb
 
-$(BUILD)/$(PARTITION)/clock/clock.odb: $(BUILD)/$(PARTITION)/place/place.odb flow/$(PARTITION)/clock.tcl $(FLOW_LIBRARY)
+$(BUILD)/$(PARTITION)/clock/clock.odb: $(BUILD)/$(PARTITION)/place/place.odb $$(call stage_stamp,$(PARTITION),clock)
 	$(call pnr_stage,$(PARTITION),clock,place)
 
 # The router's own bound on the partition tree's skew, its reserve for
@@ -142,15 +156,15 @@ export CTS_ARGS ?= -max_skew 20
 export ROUTE_ADJUSTMENT ?= 0.25
 
 $(BUILD)/$(PARTITION)/route/route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1
-$(BUILD)/$(PARTITION)/route/route.odb: $(BUILD)/$(PARTITION)/clock/clock.odb flow/$(PARTITION)/route.tcl $(FLOW_LIBRARY)
+$(BUILD)/$(PARTITION)/route/route.odb: $(BUILD)/$(PARTITION)/clock/clock.odb $$(call stage_stamp,$(PARTITION),route)
 	$(call pnr_stage,$(PARTITION),route,clock)
 
 $(BUILD)/$(PARTITION)/eco/eco.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS)
-$(BUILD)/$(PARTITION)/eco/eco.odb: $(BUILD)/$(PARTITION)/route/route.odb flow/$(PARTITION)/eco.tcl $(FLOW_LIBRARY) $(ECO_EDITS)
+$(BUILD)/$(PARTITION)/eco/eco.odb: $(BUILD)/$(PARTITION)/route/route.odb $$(call stage_stamp,$(PARTITION),eco,$(ECO_EDITS))
 	$(call pnr_stage,$(PARTITION),eco,route)
 
 $(FINAL_SC).odb: private STAGE_ENV = CLOCK_TREE_BUILT=1
-$(FINAL_SC).odb: $(BUILD)/$(PARTITION)/eco/eco.odb flow/$(PARTITION)/final.tcl $(FLOW_LIBRARY)
+$(FINAL_SC).odb: $(BUILD)/$(PARTITION)/eco/eco.odb $$(call stage_stamp,$(PARTITION),final)
 	$(call pnr_stage,$(PARTITION),final,eco)
 
 $(FINAL_SC).def $(FINAL_SC).v $(FINAL_SC).spef: $(FINAL_SC).odb ;
@@ -159,7 +173,7 @@ $(FINAL_SC).def $(FINAL_SC).v $(FINAL_SC).spef: $(FINAL_SC).odb ;
 # layer map; the memories have no layout and stay empty
 GDS_CELLS := $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FINAL_SC).gds: $(FINAL_SC).def flow/common/stream.py
+$(FINAL_SC).gds: $(FINAL_SC).def $$(call stamp,$(PARTITION).gds,flow/common/stream.py,$(PLATFORM_DIR) $(PNR_VT))
 	klayout -zz -r flow/common/stream.py -rd design=$< -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	  -rd cells="$(GDS_CELLS)" -rd allow_empty='fakeram.*' > $(basename $@).gds.log 2>&1 \
@@ -171,8 +185,7 @@ VIEW_CORNER_ss := slow
 VIEW_CORNER_tt := typical
 VIEW_CORNER_ff := fast
 
-$(ABSTRACT_DIR)/$(PARTITION)_%.lib: $(FINAL_SC).odb $(ABSTRACT_DIR)/$(PARTITION).sdc flow/$(PARTITION)/views.tcl \
-    flow/common/finish.tcl
+$(ABSTRACT_DIR)/$(PARTITION)_%.lib: $(FINAL_SC).odb $(ABSTRACT_DIR)/$(PARTITION).sdc $$(call stage_stamp,$(PARTITION),views)
 	@mkdir -p $(ABSTRACT_DIR)
 	RESULTS_DIR=$(BUILD)/$(PARTITION) DESIGN_NAME=$(PARTITION) SDC_FILE=$(ABSTRACT_DIR)/$(PARTITION).sdc \
 	  ADDITIONAL_LEFS="$(MACRO_LEFS)" ADDITIONAL_LIBS="$(MACRO_LIBS)" LOAD_STAGE=final \
@@ -182,20 +195,20 @@ $(ABSTRACT_DIR)/$(PARTITION)_%.lib: $(FINAL_SC).odb $(ABSTRACT_DIR)/$(PARTITION)
 
 $(ABSTRACT_DIR)/$(PARTITION).lef: $(ABSTRACT_DIR)/$(PARTITION)_ss.lib ;
 
-$(BUILD)/$(TOP)/clock/clock.odb: $(BUILD)/$(TOP)/place/place.odb flow/$(TOP)/clock.tcl
+$(BUILD)/$(TOP)/clock/clock.odb: $(BUILD)/$(TOP)/place/place.odb $$(call stage_stamp,$(TOP),clock,flow/$(TOP)/partition.tcl)
 	$(call pnr_stage,$(TOP),clock,place)
 
-$(BUILD)/$(TOP)/floorplan/floorplan.odb: $(OUTLINE_TCL) $(TOP_NETLIST) $(TOP_SDC) $(ABSTRACT_DIR)/$(PARTITION).lef \
-    flow/$(TOP)/floorplan.tcl $(FLOW_LIBRARY)
+$(BUILD)/$(TOP)/floorplan/floorplan.odb: $(OUTLINE_TCL) $(TOP_NETLIST) $(ABSTRACT_DIR)/$(PARTITION).lef \
+    $$(call stage_stamp,$(TOP),floorplan)
 	$(call pnr_stage,$(TOP),floorplan,)
 
-$(BUILD)/$(TOP)/scan/scan.odb: $(BUILD)/$(TOP)/floorplan/floorplan.odb flow/$(TOP)/scan.tcl $(FLOW_LIBRARY)
+$(BUILD)/$(TOP)/scan/scan.odb: $(BUILD)/$(TOP)/floorplan/floorplan.odb $$(call stage_stamp,$(TOP),scan)
 	$(call pnr_stage,$(TOP),scan,floorplan)
 
-$(BUILD)/$(TOP)/grid/grid.odb: $(BUILD)/$(TOP)/scan/scan.odb flow/$(TOP)/grid.tcl $(FLOW_LIBRARY)
+$(BUILD)/$(TOP)/grid/grid.odb: $(BUILD)/$(TOP)/scan/scan.odb $$(call stage_stamp,$(TOP),grid)
 	$(call pnr_stage,$(TOP),grid,scan)
 
-$(BUILD)/$(TOP)/place/place.odb: $(BUILD)/$(TOP)/grid/grid.odb flow/$(TOP)/place.tcl $(FLOW_LIBRARY)
+$(BUILD)/$(TOP)/place/place.odb: $(BUILD)/$(TOP)/grid/grid.odb $$(call stage_stamp,$(TOP),place,flow/$(TOP)/partition.tcl)
 	$(call pnr_stage,$(TOP),place,grid)
 
 # Each stage writes its DEF beside its database

@@ -18,30 +18,28 @@ eco-top: $(BUILD)/$(TOP)/eco/eco.odb
 final-top: $(FINAL_TOP).odb
 gds-top: $(FINAL_TOP).gds
 
-$(BUILD)/$(TOP)/floorplan/floorplan.odb: $($(TOP)_SDC)
-$(BUILD)/$(TOP)/place/place.odb: $(TOP_VIEWS) flow/$(TOP)/partition.tcl
+$(BUILD)/$(TOP)/place/place.odb: $(TOP_VIEWS)
 
-$(BUILD)/$(TOP)/clock/clock.odb: $(TOP_VIEWS) flow/$(TOP)/partition.tcl $(FLOW_LIBRARY)
+$(BUILD)/$(TOP)/clock/clock.odb: $(TOP_VIEWS)
 
 $(BUILD)/$(TOP)/route/route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1
-$(BUILD)/$(TOP)/route/route.odb: $(BUILD)/$(TOP)/clock/clock.odb flow/$(TOP)/route.tcl flow/$(TOP)/partition.tcl \
-    $(FLOW_LIBRARY)
+$(BUILD)/$(TOP)/route/route.odb: $(BUILD)/$(TOP)/clock/clock.odb $$(call stage_stamp,$(TOP),route,flow/$(TOP)/partition.tcl)
 	$(call pnr_stage,$(TOP),route,clock)
 
 $(BUILD)/$(TOP)/eco/eco.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS)
-$(BUILD)/$(TOP)/eco/eco.odb: $(BUILD)/$(TOP)/route/route.odb flow/$(TOP)/eco.tcl flow/$(TOP)/partition.tcl \
-    $(FLOW_LIBRARY)
+$(BUILD)/$(TOP)/eco/eco.odb: $(BUILD)/$(TOP)/route/route.odb \
+    $$(call stage_stamp,$(TOP),eco,flow/$(TOP)/partition.tcl $(ECO_EDITS))
 	$(call pnr_stage,$(TOP),eco,route)
 
 $(FINAL_TOP).odb: private STAGE_ENV = CLOCK_TREE_BUILT=1
-$(FINAL_TOP).odb: $(BUILD)/$(TOP)/eco/eco.odb flow/$(TOP)/final.tcl flow/$(TOP)/partition.tcl $(FLOW_LIBRARY)
+$(FINAL_TOP).odb: $(BUILD)/$(TOP)/eco/eco.odb $$(call stage_stamp,$(TOP),final,flow/$(TOP)/partition.tcl)
 	$(call pnr_stage,$(TOP),final,eco)
 
 $(FINAL_TOP).def $(FINAL_TOP).v $(FINAL_TOP).spef: $(FINAL_TOP).odb ;
 
 # The top's GDS: its own cells and wires, with the partition's GDS read in
 # for the partition's cell, which the LEF view alone leaves empty
-$(FINAL_TOP).gds: $(FINAL_TOP).def $(PARTITION_GDS) flow/common/stream.py
+$(FINAL_TOP).gds: $(FINAL_TOP).def $(PARTITION_GDS) $$(call stamp,$(TOP).gds,flow/common/stream.py,$(PLATFORM_DIR) $(PNR_VT))
 	klayout -zz -r flow/common/stream.py -rd design=$< -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(ABSTRACT_DIR)/$(PARTITION).lef" \

@@ -41,10 +41,15 @@ define synthesize
 	@cat $(BUILD)/$(1)/synth/summary.txt
 endef
 
-$(BUILD)/rxcfg_sc/synth/synth.v: tools/synth.tcl $(SC_RTL) $(SC_SDC_FILES) $(MACRO_LIBS)
+# The netlist is the same at any thread count, so the stamps leave it out
+SYNTH_SETTINGS = $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_EFFORT)
+
+$(BUILD)/rxcfg_sc/synth/synth.v: $(MACRO_LIBS) \
+    $$(call stamp,rxcfg_sc.synth,tools/synth.tcl $(SC_RTL) $(SC_SDC_FILES),$$(SYNTH_SETTINGS))
 	$(call synthesize,rxcfg_sc,constraints/rxcfg_sc_func.sdc,$(SC_RTL),)
 
-$(BUILD)/rxcfg/synth/synth.v: tools/synth.tcl $(TOP_RTL) $(TOP_SDC_FILES) $(MACRO_LIBS)
+$(BUILD)/rxcfg/synth/synth.v: $(MACRO_LIBS) \
+    $$(call stamp,rxcfg.synth,tools/synth.tcl $(TOP_RTL) $(TOP_SDC_FILES),$$(SYNTH_SETTINGS))
 	$(call synthesize,rxcfg,constraints/rxcfg_func.sdc,$(TOP_RTL),rxcfg_sc)
 
 # Simulation of the testbench on the RTL, one run: make sim RUN='+test=basic'
