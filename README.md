@@ -99,11 +99,18 @@ them.
 | `make equiv-final` | the final netlists of both levels against the RTL |
 | `make netsim NETLIST_TOP=... NETLIST_SC=...` | reset, clamp and BIST simulations of netlists |
 | `make scan-sim`, `make flat-timing` | scan shift through every chain, timing across both levels |
+| `make targets-check` | SLVT share, starting utilization, register skew and the partition's clock arrival of the final layouts against their targets |
+| `make signoff` | both levels to GDS, the sign-off of each, then the scan, netlist, flat timing and targets runs on the final netlists, with a summary in `build/signoff_summary.txt`; it passes only on SIGNOFF PASS at both levels |
 | `make handoff`, `make handoff-check`, `make clamp-check` | views of both levels for chip integration in `build/handoff/`, each read back; the power intent held to the final top netlist |
 | `signoff run signoff/rxcfg_sc.toml`, then `signoff/rxcfg.toml` | sign-off, the partition first |
 | `bash .ci/run` | what CI runs on every change |
 
-Outputs go to `build/`, which may be a link to a scratch disk.
+Outputs go to `build/`, which may be a link to a scratch disk and may outlive
+a checkout. Each synthesis and layout stage depends on a stamp of its sources'
+content and settings under `build/stamps/`, not on their dates, so only a
+changed script, constraint or RTL file redoes its stage and the ones after it.
+Note that `make -n` also records a change, so an edit that is undone later
+still redoes its stages once.
 
 ## Repository
 
