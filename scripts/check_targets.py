@@ -9,10 +9,8 @@ from pathlib import Path
 LEVELS = ("rxcfg_sc", "rxcfg")
 CORNERS = ("slow", "fast")
 
-# Requirements: SLVT share and the starting utilization of the outline
+# Requirements: SLVT share
 SLVT_SHARE_MAX = 0.25
-START_UTILIZATION = 0.62
-START_UTILIZATION_TOLERANCE = 0.005
 
 # Floorplan document, clock tree and routing: each tree is built to a skew
 # bound of 20 ps, and the top balances the partition's registers against its
@@ -50,13 +48,8 @@ def number(report, path, key, part=None):
 def checks(build):
     rows = []
 
-    outline_path = build / "rxcfg" / "outline" / "outline.rpt"
-    outline = read_report(outline_path)
-    start = number(outline, outline_path, "core utilization")
-    rows.append(("rxcfg", "starting utilization", f"{start:.3f}",
-                 f"{START_UTILIZATION:.3f} +- {START_UTILIZATION_TOLERANCE}",
-                 abs(start - START_UTILIZATION) <= START_UTILIZATION_TOLERANCE))
-
+    # The die is fixed at the starting utilization, and sign-off's die-area
+    # goal judges the outline, so utilization is not held here
     for level in LEVELS:
         path = build / level / "final" / "final.rpt"
         report = read_report(path)
