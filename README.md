@@ -44,6 +44,20 @@ own run.
 
 ## What is closed and what is open
 
+Latest state (commit e6eafa6, RTL freeze declared at commit b71ace4; the only
+later RTL change is df69e3c, which streams TB header words 0 to 3 from the
+header macro on the LDPC bus, as the design review's finding asked). The block
+is not signed off. The partition's third whole sign-off run on the layout of
+commit afa98df passed 26 checks, mutants included (its draw now meets the bar
+with five survivors, listed in the test plan), and failed only the record
+figures, which moved with the wider partition, and a pending row that no
+longer failed. The top has no whole run on this layout. `make signoff` exists
+and has not yet been run from a clean checkout. On the same build the scan
+shift simulation, the reset, clamp (25,482 cycles) and BIST netlist
+simulations with the planted fault, and flat timing passed; the targets check
+misses the top's slow-corner register skew (0.030 ns against 0.020 ns). Open
+items stand in signoff/pending.
+
 Closed:
 
 - Both levels from RTL to routed GDS at full size, with zero router
