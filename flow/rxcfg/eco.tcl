@@ -9,8 +9,15 @@ source [file join [file dirname [info script]] .. common route.tcl]
 file mkdir [stage_dir eco]
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Hand edits, when a round needs them
 remove_fillers
+
+# The tree on its routed wires. Extracted, it put the south band's branches up
+# to 30 ps after lane 0's column, against the 20 ps bound of the floorplan
+# document, though the tree step had estimated 6 ps. The tree is evened on the
+# routed wires, each round judged by the worst slack and kept only if it gains.
+repair_clock_tree -max_skew 20 -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+
+# Hand edits, when a round needs them
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 }
