@@ -17,15 +17,15 @@ rxcfg,timed_endpoints,45465
 rxcfg,wire_length_um,248729
 rxcfg_sc,bench_commit_cycles,265
 rxcfg_sc,bench_strobe_latency_cycles,8
-rxcfg_sc,cell_area_um2,7049.15
-rxcfg_sc,core_area_um2,19627
-rxcfg_sc,die_area_um2,20248.7
+rxcfg_sc,cell_area_um2,7067.63
+rxcfg_sc,core_area_um2,20720.2
+rxcfg_sc,die_area_um2,21362.4
 rxcfg_sc,excepted_endpoints,0
 rxcfg_sc,exceptions,5
-rxcfg_sc,hold_slack_ns,0.016911
+rxcfg_sc,hold_slack_ns,0.016664
 rxcfg_sc,period_ns,0.952
-rxcfg_sc,power_mw,36.6034
-rxcfg_sc,setup_slack_ns,0.033611
-rxcfg_sc,synth_cells,39889
-rxcfg_sc,timed_endpoints,59355
-rxcfg_sc,wire_length_um,388888
+rxcfg_sc,power_mw,36.9794
+rxcfg_sc,setup_slack_ns,0.054393
+rxcfg_sc,synth_cells,40388
+rxcfg_sc,timed_endpoints,59382
+rxcfg_sc,wire_length_um,392137
