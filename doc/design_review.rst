@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 saw only the requirements and the plan. Each finding below is a failing case
 worked through the plan. The fixes are in the specification, and the last column
-names the testbench run (see the test plan in ``tb/README.rst``) or the
+names the testbench run (see the test plan, Testbench, section Runs) or the
 layout run that shows each one. No requirement was eased.
 
 First review
@@ -95,7 +95,7 @@ Review of the floorplan change
 ------------------------------
 
 The first floorplan put lane 0 between the partition and the east pins, and its
-trial global route overflowed 10% of the die (``runs/top_layout_1.rst``). Lane 0
+trial global route overflowed 10% of the die (run record Top layout 1). Lane 0
 moved to a west column with the ingress, and the partition now faces a thin
 east strip of clamps and output registers. The change was reviewed in the same
 way, by a reader who had no part in it, working the cases below through it.

@@ -39,7 +39,7 @@ figures. The locked limits hold the die's area between 35,250 and 35,970 um2.
 An earlier floorplan put lane 0 in a column east of the partition, between the
 partition and the east pins. It did not route, because about 970 bus signals
 had to cross a column whose memories closed M1 to M4 over most of its height.
-The run record ``runs/top_layout_1.rst`` compares the two.
+The run record Top layout 1 compares the two.
 
 Die size
 --------
@@ -477,7 +477,7 @@ partition's registers      0.437           0.237
 These are figures of the placed tree in the run ``top-layout-2``
 (``build/rxcfg/clock/clock_balance.rpt``). Routing, the ECO stage on the routed
 database and the final database follow the partition's stages. The run record
-``runs/top_layout_2.rst`` gives their figures, and
+Top layout 2 gives their figures, and
 ``doc/images/rxcfg_placed.png`` and ``doc/images/rxcfg_routed.png`` show the
 placed and the routed top of that run.
 

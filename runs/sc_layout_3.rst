@@ -2,7 +2,7 @@ Partition layout 3 and 4: both modes in the flow, buffered ports
 ================================================================
 
 Run 3 gave the flow ``flow/rxcfg_sc/modes.sdc`` (the functional mode with the
-BIST engines' ``running`` flags free, see ``sc_layout_2.rst``). Repair then
+BIST engines' ``running`` flags free, see Partition layout 2). Repair then
 saw the BIST paths into the memories, and sign-off's slack passed in every mode
 and corner, 54 of 54 items. The slew misses behind lane 2's flag were gone as
 well. The price was 19 ps of flow slack (+0.030 to +0.011 ns) and 17 um2.
@@ -81,4 +81,4 @@ The decks passed on run 4's GDS (``--only drc,lvs``): drc 3 of 3 (no marker
 outside the 13 rules that stock blocks break too, 49,539 such markers, on 44
 of 216 windows) and lvs 7 of 7, with the memories as black boxes. Its timing
 and layout sign-off was stopped after a few minutes, because run 5 replaced
-the router's own options in the flow (``sc_layout_5.rst``).
+the router's own options in the flow (Partition layout 5).

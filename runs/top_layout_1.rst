@@ -16,7 +16,7 @@ registers of all four lanes. Lane 0's 243 bus bits reach the strip through the
 south band. The west column takes the width that the east column had and the
 strip that of the former west strip, so the partition kept its rectangle
 (172.8 um by 117.18 um on the current netlists) and the south band stayed
-14.04 um tall. The derivation is in ``doc/floorplan.rst``.
+14.04 um tall. The derivation is in the floorplan document.
 
 The first placement of the new floorplan still overflowed 5% of the die, and
 each trial global route below (layer adjustment 0.25, clock still one net)
@@ -84,4 +84,4 @@ The placement of the next run, which differs from this one only by a fix to
 the scan inputs' constraints, is ``doc/images/rxcfg_placed.png``.
 
 Not checked in this run: routing and sign-off, which follow in
-``top_layout_2.rst``.
+Top layout 2.

@@ -1,7 +1,7 @@
 Top layout 2: tree, routing and final database of rxcfg
 =======================================================
 
-The top went from the placement of ``top_layout_1.rst`` through the clock tree,
+The top went from the placement of Top layout 1 through the clock tree,
 global and detailed routing, the ECO stage, fill and the final database, and
 its GDS was merged with the partition's (``make -f Makefile -f tools/pnr_top.mk
 gds-top``, with the partition's views and GDS of its current run). Every stage

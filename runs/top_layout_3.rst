@@ -73,7 +73,7 @@ routed VDD_AO / VDD_SC / VSS     not run          9.53 / 10.38 /
 
 The first column holds the reports of the build that this run replaced
 (``final.rpt`` and the grid reports), taken before the rebuild. That build was
-made on the current partition, after ``top_layout_2.rst`` was written, so its
+made on the current partition, after Top layout 2 was written, so its
 slack is not the one in that record.
 
 Sign-off's power and ir checks ran on the final layout once the partition's
