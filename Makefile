@@ -103,7 +103,9 @@ targets-check-bad:
 	sed -i 's/^slow register spread ns .*/slow register spread ns   0.025/' $(TARGETS_BAD)/rxcfg_sc/final/clock_tree.rpt
 	$(PYTHON) scripts/check_targets.py $(TARGETS_BAD) > $(TARGETS_BAD)/report.txt; test $$? -eq 1
 	@cat $(TARGETS_BAD)/report.txt
-	test "$$(grep -c '^MISS' $(TARGETS_BAD)/report.txt)" -eq 3
+	grep -q '^MISS  rxcfg_sc  slow register skew' $(TARGETS_BAD)/report.txt
+	grep -q '^MISS  rxcfg     SLVT share' $(TARGETS_BAD)/report.txt
+	grep -q '^MISS  rxcfg     slow partition registers after top' $(TARGETS_BAD)/report.txt
 	rm $(TARGETS_BAD)/rxcfg_sc/final/clock_tree.rpt
 	! $(PYTHON) scripts/check_targets.py $(TARGETS_BAD)
 	@echo "targets-check-bad: both bad inputs failed as expected"
