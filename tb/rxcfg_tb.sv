@@ -2121,16 +2121,21 @@ module rxcfg_tb;
     check_counters(4'hF);
 
     // Counter clears, then one more grant a lane
+    // COMMIT_COUNT is cleared last and the lane is not accessed again until its
+    // grant has committed. A lane that kept repeating its last write would stop
+    // at its next access, and the count would look right.
     for (int l = 0; l < 4; l++) begin
       reg_write(l + 1, LREG_LATE_COUNT, 0);
-      reg_write(l + 1, LREG_COMMIT_COUNT, 0);
       reg_write(l + 1, LREG_MAX_COMMIT_CYCLES, 0);
       reg_expect(l + 1, LREG_MAX_COMMIT_CYCLES, 0, 32'hFFFF, $sformatf("MAX_COMMIT_CYCLES of lane %0d after a clear", l));
-    end
-    check_counters(4'hF);
-    for (int l = 0; l < 4; l++)
+      reg_write(l + 1, LREG_COMMIT_COUNT, 0);
       send_grant(make_grant(first_valid(lane_source[l]), l, slot));
+    end
     wait_settled();
+    for (int l = 0; l < 4; l++)
+      if (cnt_commit[l] != 1)
+        fail($sformatf("bench: lane %0d model counts %0d commits since the clear", l, cnt_commit[l]));
+    check_counters(4'hF);
     for (int l = 0; l < 4; l++) begin
       reg_read(l + 1, LREG_MAX_COMMIT_CYCLES, value);
       if (value == 0 || value > COMMIT_BOUND)
