@@ -138,3 +138,50 @@ F7   The east strip is about 10 um wider than its     minor    The die is fixed,
 F6 and F7 were not found by that review. They come from the partition's grid
 log and from the sizing in the floorplan document, and they are listed here
 because they belong to the same floorplan.
+
+Review of the first full pass
+-----------------------------
+
+Once both levels had reached GDS, the repository, its run records and its
+pictures were read again. That review ran no flow. Its findings and those that
+the closing work turned up are listed here, with the run or check that now
+covers each one.
+
+==== ================================================ ======== ============================================ ======================
+#    failing case                                     severity fix                                          covered by
+==== ================================================ ======== ============================================ ======================
+P1   TB header words 0 to 3 were written into the     serious  The LDPC bus takes TB header words 0 to 3    runs ``workload``,
+     header macro for every grant and read by no               from the header macro at symbol 0, after one  ``power`` and every
+     bus, while the LDPC bus took the same fields              idle cycle. The descriptor macro holds only   run that streams
+     from the descriptor macro.                                symbol and code-block descriptors.
+P2   Mutants of the partition survived its draw,      medium   The reachable one (the inverted              run ``tables``; the
+     and the test plan gave the RE-map ``busy``                ``reg_valid`` of the lane register port)     survivors stay listed
+     register as dead code.                                    got a test at the top's ports. ``busy`` is   in the test plan
+                                                               read by the RE-map's ``done``, so it stays.
+P3   540 missing M4 to M5 vias in the partition's     medium   See F6.                                      see F6
+     grid.
+P4   The east strip is wider than it needs to be.     medium   See F7.                                      see F7
+P5   No single command rebuilt both levels and ran    medium   ``make signoff`` rebuilds both levels from   its summary file
+     every check.                                              the sources, runs sign-off on the partition
+                                                               and then the top, and the project's own
+                                                               scripts, and fails on any failure.
+P6   CI took about 52 minutes and ran no partition    medium   Partition mutants were added and the steps   the CI log
+     mutants.                                                  run side by side at pinned thread counts.
+P7   Streaming the partition's GDS again failed the   medium   The GDS stream writes no date, and stages    ``cmp`` of two
+     top's ``levels`` check.                                   are redone on a change of their inputs'       streams
+                                                               content, not of their dates.
+P8   The routed picture hid the floorplan.            minor    A region picture shows lane 0's column, the   none
+                                                               partition's lanes and macros, the east
+                                                               strip and the south band.
+P9   83 partition outputs reached their clamp         serious  The partition's output nets are held          ``make clamp-check``
+     through always-on buffers that placement had              through placement, so repair buffers only
+     added, so a powered-off driver fed live logic.            the clamps' outputs. The clamp check fails
+                                                               on any cell between an output and its clamp.
+P10  The top's CI early run on its netlist could      minor    The run waits for the partition's views.     the CI log
+     start before the partition's views were
+     written, and then judged the scan ports on a
+     half-written block.
+P11  The routed top spread its registers' clock       minor    The ECO stage evens the tree on its routed    ``make targets-check``
+     arrivals over 30 ps at the slow corner, against           wires. The spread is now 21 ps, still 1 ps
+     the floorplan document's 20 ps.                           over the bound, and listed as open.
+==== ================================================ ======== ============================================ ======================
