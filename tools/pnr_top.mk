@@ -26,9 +26,12 @@ $(BUILD)/$(TOP)/route/route.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1
 $(BUILD)/$(TOP)/route/route.odb: $(BUILD)/$(TOP)/clock/clock.odb $$(call stage_stamp,$(TOP),route,flow/$(TOP)/partition.tcl)
 	$(call pnr_stage,$(TOP),route,clock)
 
-$(BUILD)/$(TOP)/eco/eco.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS)
+# The ECO's repair uses laypnr's own commands, so it is a hook of this folder
+TOP_ECO_REPAIR := tools/top_eco_repair.tcl
+
+$(BUILD)/$(TOP)/eco/eco.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) ECO_REPAIR_TCL=$(TOP_ECO_REPAIR)
 $(BUILD)/$(TOP)/eco/eco.odb: $(BUILD)/$(TOP)/route/route.odb \
-    $$(call stage_stamp,$(TOP),eco,flow/$(TOP)/partition.tcl $(ECO_EDITS))
+    $$(call stage_stamp,$(TOP),eco,flow/$(TOP)/partition.tcl $(TOP_ECO_REPAIR) $(ECO_EDITS))
 	$(call pnr_stage,$(TOP),eco,route)
 
 $(FINAL_TOP).odb: private STAGE_ENV = CLOCK_TREE_BUILT=1
