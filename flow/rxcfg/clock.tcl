@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] .. common clock.tcl]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -max_skew 20 -apply_ndr half
+  -apply_ndr half {*}$::env(CTS_ARGS)
 set_propagated_clock [all_clocks]
 
 # Port budgets follow the tree

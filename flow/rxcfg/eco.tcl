@@ -11,24 +11,18 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 remove_fillers
 
-# The tree on its routed wires. Extracted, it put the south band's branches up
-# to 30 ps after lane 0's column, against the 20 ps bound of the floorplan
-# document, though the tree step had estimated 6 ps. The tree is evened on the
-# routed wires, each round judged by the worst slack and kept only if it gains.
-repair_clock_tree -max_skew 20 -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
-
 # Hand edits, when a round needs them
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 }
 
-# Timing on extracted wires, with 15 ps of hold in hand as in the partition
-repair_routed_timing -setup_margin 5 -hold_margin 15
+# The routed tree evened, then timing on extracted wires, by the tool's hook
+source $::env(ECO_REPAIR_TCL)
 
 place_fillers
 set violations [count_drc eco]
 if {$violations > 0} {
-  finish_route
+  detailed_route -output_drc [file join [stage_dir eco] drc_again.rpt]
   set violations [count_drc eco]
 }
 set antennas [count_antennas eco]
