@@ -464,6 +464,12 @@ top's registers at the slow corner. The clock gate keeps its cell, as the clamps
 do, since constraints and checks find them by name. The clock wires are priced on M5, and the
 tree is built with ``BUFx4`` to ``BUFx12`` and a skew bound of 20 ps.
 
+Routing stretches the two branches that serve long, thin strips (the south
+band and the block between lane 0's column and the partition), so the top's
+ECO stage evens the tree again on its extracted wires. On the final top the
+registers' slow-corner arrivals spread over 21 ps (19 ps fast), 1 ps over the
+bound, and the partition's over 13 ps (run record Top layout 4).
+
 ========================== =============== ===============
 arrival after the tree     slow (ns)       fast (ns)
 ========================== =============== ===============
