@@ -43,4 +43,5 @@ top-layout-4                 rxcfg     final, GDS       +0.051    0         +0.0
 signoff-top-2                rxcfg     sign-off         +0.057    0         +0.017    0          0        4,413        ``signoff_top_2.rst``
 ir-2                         both      sign-off power   n/a       n/a       n/a       n/a        n/a      n/a          ``ir_2.rst``
                                        and ir
+ci-1                         both      CI, 16 of 16     n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

@@ -1,0 +1,40 @@
+CI 1: the CI script on a fresh clone, steps side by side
+========================================================
+
+The CI run of commit ``52b60d2`` failed one step, the top's early run on its
+synthesized netlist, after 2,657 s::
+
+  FAIL  exceptions   2 of 3 items passed
+          fail paths: 1 of 16 exceptions match no path in any mode: set_false_path at constraints/rxcfg_top_ports.sdc:46
+  FAIL  constrained  32 of 33 items passed
+          fail endpoints/scan_shift: 10 endpoints are unconstrained: scan_out[0], scan_out[1], ...
+
+That step had started beside the partition's layout, and read the partition's
+views while they were being written. On the same netlist with the views
+complete, the check passed 4 of 4 groups. The step now starts once the views
+are written. The run also took as long as its two longest chains: the function
+and mutant runs of both levels at 3 cores, and a layout chain in which the
+top's checks waited for the partition's routed checks. The top's layout no
+longer waits for them, and the function runs have 5 cores each.
+
+``bash .ci/run`` then ran on a fresh clone of commit ``cc1c7fe``, with an
+empty home and no build folder, while a clean ``make signoff`` ran beside it
+on the same machine::
+
+  PASS routed_sc (1333 s)
+  PASS routed_top (1123 s)
+  PASS function_sc (1572 s)
+  PASS function_top (1758 s)
+  CI took 1758 s
+  16 passed, 0 failed
+
+=================== ============== ==============
+figure              commit 52b60d2 commit cc1c7fe
+=================== ============== ==============
+steps passed        15 of 16       16 of 16
+wall time           2,657 s        1,758 s
+partition mutants   run            run
+=================== ============== ==============
+
+The time was taken with the machine shared, so an unshared run should be
+somewhat shorter. No step was dropped.
