@@ -165,8 +165,10 @@ P5   No single command rebuilt both levels and ran    medium   ``make signoff`` 
      every check.                                              the sources, runs sign-off on the partition
                                                                and then the top, and the project's own
                                                                scripts, and fails on any failure.
-P6   CI took about 52 minutes and ran no partition    medium   Partition mutants were added and the steps   the CI log
+P6   CI took about 52 minutes and ran no partition    medium   Partition mutants were added and the steps   run ``ci-1``
      mutants.                                                  run side by side at pinned thread counts.
+                                                               CI then took 29 minutes on a shared
+                                                               machine.
 P7   Streaming the partition's GDS again failed the   medium   The GDS stream writes no date, and stages    ``cmp`` of two
      top's ``levels`` check.                                   are redone on a change of their inputs'       streams
                                                                content, not of their dates.
@@ -177,7 +179,7 @@ P9   83 partition outputs reached their clamp         serious  The partition's o
      through always-on buffers that placement had              through placement, so repair buffers only
      added, so a powered-off driver fed live logic.            the clamps' outputs. The clamp check fails
                                                                on any cell between an output and its clamp.
-P10  The top's CI early run on its netlist could      minor    The run waits for the partition's views.     the CI log
+P10  The top's CI early run on its netlist could      minor    The run waits for the partition's views.     run ``ci-1``
      start before the partition's views were
      written, and then judged the scan ports on a
      half-written block.
