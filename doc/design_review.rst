@@ -184,6 +184,6 @@ P10  The top's CI early run on its netlist could      minor    The run waits for
      written, and then judged the scan ports on a
      half-written block.
 P11  The routed top spread its registers' clock       minor    The ECO stage evens the tree on its routed    ``make targets-check``
-     arrivals over 30 ps at the slow corner, against           wires. The spread is now 21 ps, still 1 ps
-     the floorplan document's 20 ps.                           over the bound, and listed as open.
+     arrivals over 30 ps at the slow corner, against           wires and gives lane 0's earliest leaves
+     the floorplan document's 20 ps.                           smaller buffers. The spread is now 18 ps.
 ==== ================================================ ======== ============================================ ======================

@@ -466,9 +466,10 @@ tree is built with ``BUFx4`` to ``BUFx12`` and a skew bound of 20 ps.
 
 Routing stretches the two branches that serve long, thin strips (the south
 band and the block between lane 0's column and the partition), so the top's
-ECO stage evens the tree again on its extracted wires. On the final top the
-registers' slow-corner arrivals spread over 21 ps (19 ps fast), 1 ps over the
-bound, and the partition's over 13 ps (run record Top layout 4).
+ECO stage evens the tree again on its extracted wires and gives the leaves of
+lane 0's column, which come earliest, smaller buffers. On the final top the
+registers' arrivals spread over 18 ps at both corners, and the partition's over
+13 ps slow and 15 ps fast (run record Top layout 4).
 
 ========================== =============== ===============
 arrival after the tree     slow (ns)       fast (ns)

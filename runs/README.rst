@@ -39,7 +39,7 @@ ir-1                         both      sign-off power   n/a       n/a       n/a 
 signoff-sc-2                 rxcfg_sc  sign-off         +0.034    0         +0.017    0          0        7,049        ``signoff_sc_2.rst``
 signoff-sc-3                 rxcfg_sc  sign-off         +0.054    0         +0.017    0          0        7,068        ``signoff_sc_3.rst``
 signoff-sc-4                 rxcfg_sc  sign-off, PASS   +0.054    0         +0.017    0          0        7,068        ``signoff_sc_3.rst``
-top-layout-4                 rxcfg     final, GDS       +0.051    0         +0.018    0          0        4,413        ``top_layout_4.rst``
+top-layout-4                 rxcfg     final, GDS       +0.051    0         +0.018    0          0        n/a          ``top_layout_4.rst``
 signoff-top-2                rxcfg     sign-off         +0.057    0         +0.017    0          0        4,413        ``signoff_top_2.rst``
 ir-2                         both      sign-off power   n/a       n/a       n/a       n/a        n/a      n/a          ``ir_2.rst``
                                        and ir

@@ -16,7 +16,7 @@ block between lane 0's column and the partition (up to 469 ps). Lane 0's
 column was earliest at 444 ps. The two branches drive long, thin strips, and
 their extracted wires are slower than the tree step's estimate.
 
-We tried three things, each on a copy of the routed database:
+We tried four things, each on a copy of the routed database:
 
 ================================================ ============ ============ ============ ============
 attempt                                          slow spread  fast spread  setup (ns)   hold (ns)
@@ -24,6 +24,8 @@ attempt                                          slow spread  fast spread  setup
 tree built to a 20 ps bound, as before           30 ps        19 ps        +0.053       +0.018
 routed tree evened, rounds judged by worst slack 21 ps        19 ps        +0.051       +0.018
 the same, then the late branch's driver upsized  20.6 ps      n/a          +0.051       +0.018
+the same as the second, then lane 0's earliest   18 ps        18 ps        +0.051       +0.018
+leaves made smaller
 ================================================ ============ ============ ============ ============
 
 Evening the routed tree took 15 s in the ECO stage. It changed 131 clock cells
@@ -34,8 +36,16 @@ hold slack dipped below zero before the timing repair, and left 30 ps. Upsizing
 the late branch's BUFx8 to BUFx12 afterwards gained only 0.6 ps, because the
 delay sits in the wires of that branch and the next branch then came last.
 
-The ECO stage now evens the routed tree before its timing repair, and the final
-top gives 21 ps slow and 19 ps fast, with setup +0.051 ns and hold +0.018 ns in
-the flow's own extraction. The miss of 1 ps stays listed in the pending list
-with this figure. The hand edit of the third attempt was not kept, since it did
-not meet the bound either.
+So we moved the early end instead. After the tree is evened, every BUFx12 leaf
+whose registers are more than 18.5 ps ahead of the latest register becomes a
+BUFx8, the change is placed and routed, and the step repeats until no such
+leaf is left. A smaller leaf loads its parent less, which pulls its siblings
+earlier, so the first try, which changed 11 leaves at 19 ps ahead, left three
+siblings early and gave 20.2 ps. Repeated at 18.5 ps it changed 14 leaves, most
+of them in lane 0's column, in one pass, and the next pass found none.
+The router left no violation, and setup and hold stayed where they were.
+
+The ECO stage now evens the routed tree, moves those leaves and then repairs
+timing. The final top gives 18 ps at both corners, with setup +0.051 ns and
+hold +0.018 ns in the flow's own extraction, and the targets check passes 8 of
+8. The hand edit of the third attempt was not kept.
