@@ -36,5 +36,9 @@ wall time           2,657 s        1,758 s
 partition mutants   run            run
 =================== ============== ==============
 
-The time was taken with the machine shared, so an unshared run should be
+The script ran again on a fresh clone of commit ``fe89d96``, whose top ECO
+gives lane 0's earliest clock leaves smaller buffers, again beside a clean
+``make signoff``. It passed 16 of 16 steps in 1,744 s.
+
+Both times were taken with the machine shared, so an unshared run should be
 somewhat shorter. No step was dropped.
