@@ -44,4 +44,10 @@ signoff-top-2                rxcfg     sign-off         +0.057    0         +0.0
 ir-2                         both      sign-off power   n/a       n/a       n/a       n/a        n/a      n/a          ``ir_2.rst``
                                        and ir
 ci-1                         both      CI, 16 of 16     n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
+make-signoff-1               both      make signoff,    +0.054    0         +0.017    0          0        n/a          ``make_signoff.rst``
+                                       targets miss
+make-signoff-2               both      make signoff,    +0.054    0         +0.017    0          0        n/a          ``make_signoff.rst``
+                                       PASS
+netsim-2                     both      final netlists,  n/a       n/a       n/a       n/a        n/a      n/a          ``netsim_2.rst``
+                                       netlist sims
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================
