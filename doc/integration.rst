@@ -70,7 +70,7 @@ own and is fed along its straps from the west column.
 
 The specification allows a static drop of 3% on each rail at 1.25 times the peak
 load, shared as 1.9% for the top's grid and 0.5% for the partition's at the
-peak load. The figures of the current layouts are those of the run ``ir-1``
+peak load. The figures of the released layouts are those of the run ``ir-2``
 in the run table. The analysis takes the bumps as ideal sources, so the
 package's own drop comes on top of these figures.
 
@@ -231,7 +231,7 @@ partition on.
    descriptors B, header A and header B. 0x100 is a pass.
 
 Both banks are free when the run ends, and the lane takes grants again. The
-run ``bist-sim-1`` gives the result on the final netlists.
+run ``netsim-2`` gives the result on the released netlists.
 
 Views
 -----
@@ -330,9 +330,10 @@ The session logs are kept in ``build/rxcfg/handoff/``, the damaged copies in
 Limits
 ------
 
-- The block is not signed off. The partition's mutant score and the top's
-  check of the partition's own run are still open, as the sign-off pending
-  list gives them.
+- The partition has no testbench of its own driven at its ports. It is
+  tested where it stands, through the top's ports, so behaviour that the
+  top's strobe filter keeps from it (strobes closer than 32 cycles) is not
+  exercised.
 - The memories have a typical timing view only, which a 10% derate stands in
   for at every corner, and their power is the specification's estimate of
   1.4 mW and 0.5 mW each. Timing and drop figures that involve them are
