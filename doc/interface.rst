@@ -301,7 +301,9 @@ offset name                 type fields
 0x00   CTRL                 RW   [0] enable
 0x01   PDSCH                RW   [1:0] MCS table (0: 64QAM, 1: 256QAM, 2: 64QAM low
                                  SE), [4] DMRS type 2, [5] DMRS type A position 3,
-                                 [9:8] DMRS additional positions, [13:12] xOverhead
+                                 [6] LTE CRS alternative DMRS position
+                                 (``lte_crs_alt``, from release 1.1), [9:8] DMRS
+                                 additional positions, [13:12] xOverhead
                                  (0, 6, 12, 18)
 0x02   PTRS                 RW   [0] enable, [12:8] ptrs_mcs1, [20:16] ptrs_mcs2,
                                  [28:24] ptrs_mcs3
@@ -326,4 +328,30 @@ All lane registers reset to 0. STATUS bit 0 is the only bit of STATUS that a
 write changes. A BIST start while the lane is not idle, or while BIST runs,
 completes with ``cfg_error`` and no effect, and so does a start while grants
 for the lane wait in its queue. Settings written while a grant is
-being computed take effect from the next grant that the lane accepts.
+being computed take effect from the next grant that the lane accepts. A grant
+takes its snapshot of the settings in the clk_core cycle in which the lane
+accepts it from its queue, from the values held before that cycle's edge, so a
+lane register write performed in that same cycle also takes effect from the
+next grant. At the ports this gives, for a lane with a free bank and an empty
+queue:
+
+- a grant taken on the grant link before ``cfg_req`` of the write rises uses
+  the old value, because the lane accepts it about three clk_core cycles after
+  the link, and the write is performed no sooner than the third clk_cfg edge
+  and the two-stage synchronizer after ``cfg_req`` rises;
+- a grant taken on the link after ``cfg_ack`` of the write is seen high uses the
+  new value;
+- a grant taken in between may use either value.
+
+A grant that waits in the lane's queue takes the values held when the lane
+accepts it from the queue, which can be after a later write. Software therefore
+changes a setting only while the lane's queue is empty (LANE_STATUS [15:8]) or
+accepts that the queued grants take the new value.
+
+Bits that a register does not list are ignored on write and read 0. PDSCH bit 6
+(``lte_crs_alt``) exists from ECO 1 (release 1.1) on. In release 1.0 the bit is
+not stored and reads 0, so software tells the releases apart by writing it as 1
+and reading it back, and reports ``additionalDMRS-DL-Alt`` only where it reads
+1. It resets to 0, so a lane computes as in release 1.0 until software sets it,
+and it returns to 0 with the other settings of lanes 1 to 3 when their domain
+is powered down.

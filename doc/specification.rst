@@ -160,6 +160,64 @@ ld     pos0   pos1      pos2         pos3
 13, 14 l0     l0, 11    l0, 7, 11    l0, 5, 8, 11
 ====== ====== ========= ============ ===============
 
+Under pos1 at ld 13 and 14 the table gives the second DMRS symbol as l1.
+TS 38.211, clause 7.4.1.1.2, sets l1 = 11, except that l1 = 12 when all of
+these hold:
+
+- rate matching around LTE CRS is configured (``lte-CRS-ToMatchAround``, or
+  ``lte-CRS-PatternList1-r16`` or ``lte-CRS-PatternList2-r16``);
+- ``dmrs-AdditionalPosition`` is pos1 and l0 = 3;
+- the UE has indicated the capability ``additionalDMRS-DL-Alt``.
+
+From ECO 1 (release 1.1) on, software states the first and the third condition
+in one lane setting, ``lte_crs_alt``, and the lane checks the second from
+``dmrs_add_pos`` and ``dmrs_typea_pos3``. With ``lte_crs_alt`` set,
+``dmrs_add_pos`` = 1, ``dmrs_typea_pos3`` set and ld 13 or 14, the DMRS symbols
+are 3 and 12, and symbol 11, where it is allocated, is a data or PTRS symbol.
+In every other case the table above holds as it stands, and ``lte_crs_alt``
+changes nothing. The setting resets to
+0, so a lane behaves as in release 1.0 until software sets it, and, like every
+setting, it is taken into the grant's snapshot at acceptance.
+
+Everything that follows from the DMRS symbols follows the moved symbol: the RE
+map, the PTRS symbols (the PTRS count restarts at symbol 12 instead of 11,
+where it reaches it), the data REs of each symbol, the symbol descriptors' bit
+offsets and counts, and the closed-form totals check. For example, take ``sym_start`` 0, ``sym_count`` 14 and PTRS
+with L_PTRS = 4. In release 1.0 the DMRS symbols are 3 and 11, and PTRS sits on
+symbols 0 and 7, since the count restarts at 3 and again at 11, where the next
+candidate (15) lies outside the slot. With the setting the DMRS symbols are 3
+and 12, and PTRS sits on symbols 0, 7 and 11. At L_PTRS = 2 the PTRS symbols
+move from 0, 2, 5, 7, 9 and 13 to 0, 2, 5, 7, 9 and 11, and their number stays
+six. ``N_DMRS`` changes only when exactly one of symbols 11 and 12 is
+allocated, that is for allocations that start at symbol 12, so the TBS, the
+segmentation and k0 of every other grant are unchanged. G and each code block's
+E change exactly when the number of PTRS symbols changes, which it can do
+either way. At L_PTRS = 4 above one PTRS symbol is added, so G falls by
+``Qm * v`` times its PTRS PRBs, and with ``sym_start`` 4, ``sym_count`` 10 and L_PTRS = 2 the PTRS symbols go from 4, 6, 8, 10 and 13 to
+4, 6, 8 and 10, so G rises. Where the PTRS symbols only move, G, E and the
+code-block descriptors are unchanged, and only the bit counts and offsets of
+the symbols from 11 on differ.
+
+The lane does not check the start symbol or the length against TS 38.214,
+table 5.1.2.1-1, which allows mapping type A to start only at symbols 0 to 3 and
+to last 3 to 14 symbols. A grant outside those is computed unless one of the
+malformed checks above drops it. With ``lte_crs_alt`` set, l0 = 3 and pos1, a
+grant of one or two symbols from symbol 12 therefore holds DMRS symbol 12, where
+release 1.0 drops it for holding no DMRS symbol. It is computed when
+``N'_RE = 12 * sym_count - dmrs_re - N_oh`` is above 0 and dropped as malformed
+otherwise. For example, one symbol with DMRS type 1 and one CDM group gives
+``N'_RE = 6 - N_oh`` and is computed only with ``xoverhead`` 0, and two symbols
+with type 1, two CDM groups and ``N_oh`` = 12 give 0 and are dropped. A grant
+that starts at symbol 13 holds no DMRS symbol and is dropped in both
+releases.
+
+TS 38.211, clause 7.4.1.1.2, supports pos3, and ld 3 and 4, only with l0 = 2.
+The lane refuses neither with l0 = 3 and applies the table as it stands. For ld
+3 and 4 the DMRS symbol 3 is counted where it is allocated, and pos3 gives DMRS
+symbols 3, 5, 8 and 11 at ld 12 to 14, on which ``lte_crs_alt`` has no effect.
+Software must not configure these combinations, since the results are
+defined but follow no configuration that the standard allows.
+
 A DMRS symbol that falls outside the allocation is not counted. A DMRS symbol
 holds ``dmrs_re = cdm_groups * 6`` (type 1) or ``cdm_groups * 4`` (type 2) REs
 in each allocated PRB that carry no data.
@@ -509,3 +567,8 @@ Restrictions
   be served.
 - PDSCH mapping type B, double-symbol DMRS and retransmissions that reuse an
   earlier TBS are not supported.
+- The start symbol and the length of a mapping type A grant, and pos3 or ld 3
+  and 4 with l0 = 3, are not checked (see the symbol plan).
+- The block cannot check the first and third condition for l1 = 12. Software
+  sets ``lte_crs_alt`` only when rate matching around LTE CRS is configured and
+  the UE has reported ``additionalDMRS-DL-Alt``.
