@@ -25,20 +25,21 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VT), \
 SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SYNTH_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(VT_LETTER_$(vt))_1x_220121a.lef)
 
-# synthesize LEVEL, SDC, FILES, BLACK BOXES
+# synthesize LEVEL, SDC, FILES, BLACK BOXES[, FOLDER]
 # A constraint that gatesyn cannot apply is only a warning there (SDC-002), so the
-# log is searched for it and the netlist is withdrawn.
+# log is searched for it and the netlist is withdrawn. The folder is the level's
+# synth/ unless given.
 define synthesize
-	@mkdir -p $(BUILD)/$(1)/synth
-	$(GATESYN) tools/synth.tcl -top $(1) -out $(BUILD)/$(1)/synth -sdc $(2) \
+	@mkdir -p $(or $(5),$(BUILD)/$(1)/synth)
+	$(GATESYN) tools/synth.tcl -top $(1) -out $(or $(5),$(BUILD)/$(1)/synth) -sdc $(2) \
 		-files "$(3)" -blackbox "$(4)" -libs "$(SYNTH_LIBS)" -macro_libs "$(MACRO_LIBS)" \
 		-lefs "$(SYNTH_LEFS)" -rc $(ASAP7)/setRC.tcl -threads $(SYNTH_THREADS) -effort $(SYNTH_EFFORT) \
-		> $(BUILD)/$(1)/synth/synth.log 2>&1 \
-		|| { tail -n 30 $(BUILD)/$(1)/synth/synth.log; rm -f $@; exit 1; }
-	@if grep -n 'SDC-002\|ERROR' $(BUILD)/$(1)/synth/synth.log; then \
-		echo "$(1): constraints not applied, see $(BUILD)/$(1)/synth/synth.log"; rm -f $@; exit 1; fi
-	@grep 'FLOW-040\|rxcfg:\|synth.tcl:' $(BUILD)/$(1)/synth/synth.log
-	@cat $(BUILD)/$(1)/synth/summary.txt
+		> $(or $(5),$(BUILD)/$(1)/synth)/synth.log 2>&1 \
+		|| { tail -n 30 $(or $(5),$(BUILD)/$(1)/synth)/synth.log; rm -f $@; exit 1; }
+	@if grep -n 'SDC-002\|ERROR' $(or $(5),$(BUILD)/$(1)/synth)/synth.log; then \
+		echo "$(1): constraints not applied, see $(or $(5),$(BUILD)/$(1)/synth)/synth.log"; rm -f $@; exit 1; fi
+	@grep 'FLOW-040\|rxcfg:\|synth.tcl:' $(or $(5),$(BUILD)/$(1)/synth)/synth.log
+	@cat $(or $(5),$(BUILD)/$(1)/synth)/summary.txt
 endef
 
 # The netlist is the same at any thread count, so the stamps leave it out
@@ -143,7 +144,7 @@ define final_equivalence
 	@if grep -q '^ *output.* scan_out;' $(BUILD)/$(1)/$(3)/in/net.v \
 		|| sed -n '/^module/,/);/p' $(BUILD)/$(1)/$(3)/in/net.v | grep -qw scan_out; then \
 		echo "$(1): scan_out is still a port of $(BUILD)/$(1)/$(3)/in/net.v"; exit 1; fi
-	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/$(3)/in/stages
+	cp -r $(or $($(1)_SYNTH_DIR),$(BUILD)/$(1)/synth)/stages $(BUILD)/$(1)/$(3)/in/stages
 
 	printf '%s\n' \
 		"input_paths:" \
