@@ -354,6 +354,7 @@ def build_edits(release, patched, expected):
 
     cells = []
     copied = set()
+    copied_cells = set()
     leaves = {}
     stack = [(dict(patched.inputs[name])["D"], group_of(name)) for name in roots]
     while stack:
@@ -378,6 +379,9 @@ def build_edits(release, patched, expected):
                 raise EcoError(f"{name} drives a changed cone but is in neither netlist")
             continue
         copied.add((net, group))
+        if (name, group) in copied_cells:
+            continue
+        copied_cells.add((name, group))
         cells.append((name, group))
         for _, input_net in patched.inputs[name]:
             stack.append((input_net, group))

@@ -328,7 +328,7 @@ proc eco_repair_setup {margin} {
   set count 0
   foreach name $::eco_roots {
     set pin [eco_root_pin $name]
-    for {set round 0} {$round < 8 && [get_property $pin slack_max] < $margin} {incr round} {
+    for {set round 0} {$round < 16 && [get_property $pin slack_max] < $margin} {incr round} {
       set path [find_timing_paths -to $pin -path_delay max]
       set slowest ""
       set slowest_delay -1
