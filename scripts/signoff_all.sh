@@ -1,11 +1,30 @@
 #!/usr/bin/env bash
-# Both levels from their sources to GDS, sign-off of each, and the project's own checks
+# Both levels from their sources to GDS, sign-off of each, and the project's own checks.
+# "eco1" (release 1.1, the default) adds ECO 1 on the released layouts and signs
+# off its configurations; "base" signs off release 1.0's own.
 set -u
 cd "$(dirname "$0")/.."
+PYTHON=${PYTHON:-python3}
 
+release=${1:-eco1}
 build=${BUILD:-build}
 make=${MAKE:-make}
-summary=$build/signoff_summary.txt
+case $release in
+  eco1)
+    summary=$build/signoff_summary.txt
+    layouts=$build/eco1
+    configs=(rxcfg_sc_eco1 rxcfg_eco1)
+    ;;
+  base)
+    summary=$build/signoff_base_summary.txt
+    layouts=$build
+    configs=(rxcfg_sc rxcfg)
+    ;;
+  *)
+    echo "signoff_all: unknown release $release (eco1 or base)"
+    exit 2
+    ;;
+esac
 
 # Sign-off reads the layouts under build/, so the build folder must be that one
 mkdir -p "$build"
@@ -14,8 +33,8 @@ if [ "$(realpath build 2>/dev/null)" != "$(realpath "$build")" ]; then
   exit 1
 fi
 
-final_sc=$build/rxcfg_sc/final/rxcfg_sc
-final_top=$build/rxcfg/final/rxcfg
+final_sc=$layouts/rxcfg_sc/final/rxcfg_sc
+final_top=$layouts/rxcfg/final/rxcfg
 failed=0
 : > "$summary"
 
@@ -55,6 +74,17 @@ layout_figures() {
   done
 }
 
+eco_figures() {
+  for level in rxcfg_sc rxcfg; do
+    grep -h -E 'slow setup WNS|fast hold WNS|^cells |cells added|cells removed|hold buffers' \
+      "$build/eco1/$level/patch/patch.rpt" | sed "s/^/$level: /" || return 1
+  done
+}
+
+equivalence_figures() {
+  grep -h -E 'equivalent|EQUIVALENT|proved|exit' "$1" | tail -n 4
+}
+
 signoff_figures() {
   local verdict
   verdict=$(grep -E '^SIGNOFF ' "$1" | tail -n 1)
@@ -76,7 +106,7 @@ netsim_figures() {
 }
 
 flat_figures() {
-  local table=$build/flat/summary.txt
+  local table=$layouts/flat/summary.txt
   grep -h ' setup .* hold ' "$table" || return 1
   ! grep -h ' setup .* hold ' "$table" | grep -v -q 'setup .*(0 failing).*hold .*(0 failing)'
 }
@@ -87,6 +117,9 @@ targets_figures() {
 }
 
 step layout layout_figures "$make" lib synth final-sc views-sc final-top gds-top
+if [ "$release" = eco1 ] && [ "$failed" -eq 0 ]; then
+  step eco_layout eco_figures "$make" eco-src eco-vectors eco-synth eco-cones eco-sc eco-views-sc eco-top eco-gds
+fi
 if [ "$failed" -gt 0 ]; then
   record "make signoff: FAIL, no layout, so nothing else was run"
   exit 1
@@ -94,15 +127,23 @@ fi
 
 # One whole sign-off run at a time, the partition first, since the top's
 # levels check reads the partition's run
-step signoff_rxcfg_sc signoff_figures signoff run signoff/rxcfg_sc.toml
-step signoff_rxcfg signoff_figures signoff run signoff/rxcfg.toml
+for config in "${configs[@]}"; do
+  step "signoff_$config" signoff_figures signoff run "signoff/$config.toml"
+done
 
-step scan_sim scan_figures "$make" scan-sim SCAN_NETLIST_TOP="$final_top.v" SCAN_NETLIST_SC="$final_sc.v"
-step netsim netsim_figures "$make" netsim NETLIST_TOP="$final_top.v" NETLIST_SC="$final_sc.v"
-step flat_timing flat_figures "$make" flat-timing FLAT_NETLIST_TOP="$final_top.v" FLAT_NETLIST_SC="$final_sc.v" \
+if [ "$release" = eco1 ]; then
+  step eco_equivalence equivalence_figures "$make" eco-equiv
+fi
+step scan_sim scan_figures "$make" scan-sim SCAN_NETLIST_TOP="$final_top.v" SCAN_NETLIST_SC="$final_sc.v" \
+  SCAN_SIM_DIR="$layouts/rxcfg/scan_sim"
+step netsim netsim_figures "$make" netsim NETLIST_TOP="$final_top.v" NETLIST_SC="$final_sc.v" \
+  NETSIM_DIR="$layouts/netsim"
+step flat_timing flat_figures "$make" flat-timing FLAT_DIR="$layouts/flat" \
+  FLAT_NETLIST_TOP="$final_top.v" FLAT_NETLIST_SC="$final_sc.v" \
+  FLAT_DEF_TOP="$final_top.def" FLAT_DEF_SC="$final_sc.def" \
   FLAT_SPEF_TOP_slow="$final_top.spef" FLAT_SPEF_TOP_fast="$final_top.spef" \
   FLAT_SPEF_SC_slow="$final_sc.spef" FLAT_SPEF_SC_fast="$final_sc.spef" FLAT_CLOCK_TREE_BUILT=1
-step targets targets_figures "$make" targets-check
+step targets targets_figures "$PYTHON" scripts/check_targets.py "$layouts"
 
 if [ "$failed" -eq 0 ]; then
   record "make signoff: PASS, every step passed"
