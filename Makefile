@@ -43,6 +43,35 @@ vectors:
 model-test:
 	$(PYTHON) -m unittest discover -s model -p "test_*.py"
 
+# ECO 1: the release's RTL, model and testbench copied, with the patches of
+# eco/ applied to the copy, and the vector sets of the patched model
+ECO := eco1
+ECO_SRC := $(BUILD)/$(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FROZEN := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.v)
+.PHONY: eco-src eco-vectors
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $$(call stamp,$(ECO).src,$(ECO_FROZEN) $(ECO_PATCHES),)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; done
+	touch $@
+
+eco-vectors: $(BUILD)/$(ECO)/vectors/done
+
+# The release's sets must come out of the patched model as committed
+RELEASE_VECTOR_SETS := $(notdir $(patsubst %/,%,$(wildcard tests/cases/vectors/*/)))
+
+$(BUILD)/$(ECO)/vectors/done: $(ECO_SRC)/applied
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	$(PYTHON) $(ECO_SRC)/model/gen_vectors.py --out $(dir $@)
+	for set in $(RELEASE_VECTOR_SETS); do \
+	  diff -r tests/cases/vectors/$$set $(dir $@)$$set || exit 1; done
+	touch $@
+
 # Macro views without power
 # Sign-off counts each macro at the specification's figure, so the views that
 # timing reads carry no power of their own.
@@ -75,6 +104,7 @@ early-top: $(BUILD)/rxcfg/synth/synth.v
 include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/handoff.mk
+include tools/eco1.mk
 
 # Netlist simulations that sign-off does not run: reset, clamps and BIST
 include tools/netsim.mk
@@ -110,8 +140,33 @@ targets-check-bad:
 	! $(PYTHON) scripts/check_targets.py $(TARGETS_BAD)
 	@echo "targets-check-bad: both bad inputs failed as expected"
 
-# Whole sign-off from the sources: both levels to GDS with their ECO stages,
-# sign-off of the partition and then of the top, and the project's own checks
-# on the final netlists. Figures go to build/signoff_summary.txt.
+# Worst setup and hold paths of both levels' sign-off and of flat timing, as
+# tables for the run record
+.PHONY: worst-paths
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/$(PARTITION) $(BUILD)/signoff/$(TOP) $(FLAT_DIR)
+
+# Merged top layout with the partition's own cells and wires. As with flat
+# timing, the GDS is read but is no prerequisite, so that this never starts a
+# layout stage.
+PYTHON_EXE ?= python3
+MERGED_IMAGE := doc/images/$(TOP)_merged.png
+.PHONY: image-merged
+image-merged:
+	@test -f $(FINAL_TOP).gds || { echo "image-merged: no merged GDS at $(FINAL_TOP).gds"; exit 1; }
+	@mkdir -p $(BUILD)/$(TOP)/images
+	$(PYTHON_EXE) scripts/draw_merged.py --gds $(FINAL_TOP).gds --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --lef $(MACRO_LEFS) --partition $(PARTITION) --width 900 --oversize 6 --out $(BUILD)/$(TOP)/images/merged.png
+	convert $(BUILD)/$(TOP)/images/merged.png -resize 900x -colors 64 PNG8:$(MERGED_IMAGE)
+
+# Whole sign-off from the sources. signoff: release 1.1, that is both levels
+# to GDS as released, ECO 1 on both, sign-off of the ECO configurations and the
+# project's own checks on the ECO netlists. signoff-base: release 1.0's own
+# configurations and checks on the released layouts. Figures go to
+# build/signoff_summary.txt and build/signoff_base_summary.txt.
+.PHONY: signoff-base
 signoff:
-	BUILD=$(BUILD) MAKE="$(MAKE)" bash scripts/signoff_all.sh
+	BUILD=$(BUILD) MAKE="$(MAKE)" PYTHON=$(PYTHON) bash scripts/signoff_all.sh eco1
+
+signoff-base:
+	BUILD=$(BUILD) MAKE="$(MAKE)" PYTHON=$(PYTHON) bash scripts/signoff_all.sh base
