@@ -55,10 +55,16 @@ $(ECO_DIR)/%/release/release.odb: $(BUILD)/%/final/final.odb
 	@mkdir -p $(dir $@)
 	ln -sfn "$$(realpath $<)" $@
 
-# The top's final stage reads the bump map of the release's grid stage
+# The top's final stage reads the bump map of the release's grid stage, and
+# the partition's load that the partition's grid stage estimated, which the
+# ECO's few cells leave as it was
 $(ECO_TOP)/grid/bumps.csv: $(BUILD)/$(TOP)/grid/grid.odb
 	@mkdir -p $(dir $@)
 	cp $(BUILD)/$(TOP)/grid/bumps.csv $@
+
+$(ECO_SC)/grid/power.tcl: $(BUILD)/$(PARTITION)/grid/grid.odb
+	@mkdir -p $(dir $@)
+	cp $(BUILD)/$(PARTITION)/grid/power.tcl $@
 
 # One step of one level: $(call eco_stage,LEVEL,SCRIPT,LOAD STAGE,FOLDER)
 define eco_stage
@@ -112,7 +118,7 @@ $(ECO_TOP)/patch/patch.odb: $(ECO_TOP)/release/release.odb $(ECO_TOP)/cones/edit
     $$(call stamp,$(ECO).$(TOP).patch,flow/$(TOP)/eco1.tcl flow/$(TOP)/partition.tcl $(ECO_FLOW_LIBRARY) $($(TOP)_SDC_FILES),$$(LAYOUT_SETTINGS))
 	$(call eco_stage,$(TOP),flow/$(TOP)/eco1.tcl,release,patch)
 
-$(ECO_FINAL_TOP).odb: $(ECO_TOP)/patch/patch.odb $(ECO_TOP)/grid/bumps.csv \
+$(ECO_FINAL_TOP).odb: $(ECO_TOP)/patch/patch.odb $(ECO_TOP)/grid/bumps.csv $(ECO_SC)/grid/power.tcl \
     $$(call stamp,$(ECO).$(TOP).final,flow/$(TOP)/final.tcl flow/$(TOP)/partition.tcl flow/$(TOP)/supply.tcl $(FLOW_LIBRARY),)
 	$(call eco_stage,$(TOP),flow/$(TOP)/final.tcl,patch,final)
 
@@ -141,3 +147,84 @@ eco-equiv-top: $(TOP)_RTL = $(ECO_TOP_RTL)
 eco-equiv-top: $(TOP)_SYNTH_DIR = $(ECO_TOP)/synth
 eco-equiv-top: $(ECO_SRC)/applied
 	$(call final_equivalence,$(TOP),$(ECO_FINAL_TOP).v,$(ECO)_equiv,0)
+
+# Hand-off views of release 1.1, written from the ECO's layouts by the
+# release's scripts and read back by the release's check
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_HANDOFF_WORK := $(ECO_TOP)/handoff
+ECO_HANDOFF_TOP_LIBS := $(HANDOFF_CORNERS:%=$(ECO_HANDOFF_DIR)/lib/$(TOP)_%.lib)
+ECO_HANDOFF_SC_LIBS := $(HANDOFF_CORNERS:%=$(ECO_HANDOFF_DIR)/lib/$(PARTITION)_%.lib)
+ECO_HANDOFF_TOP_SPEF := $(HANDOFF_CORNERS:%=$(ECO_HANDOFF_DIR)/spef/$(TOP)_%.spef)
+ECO_HANDOFF_SC_SPEF := $(HANDOFF_CORNERS:%=$(ECO_HANDOFF_DIR)/spef/$(PARTITION)_%.spef)
+ECO_HANDOFF_TOP_SDC := $(HANDOFF_TOP_MODES:%=$(ECO_HANDOFF_DIR)/sdc/$(TOP)_%.sdc)
+ECO_HANDOFF_SC_SDC := $(HANDOFF_SC_MODES:%=$(ECO_HANDOFF_DIR)/sdc/$(PARTITION)_%.sdc)
+ECO_HANDOFF_VIEWS := $(ECO_HANDOFF_DIR)/gds/$(TOP).gds \
+	$(ECO_HANDOFF_DIR)/lef/$(TOP).lef $(ECO_HANDOFF_DIR)/lef/$(PARTITION).lef \
+	$(ECO_HANDOFF_TOP_LIBS) $(ECO_HANDOFF_SC_LIBS) \
+	$(ECO_HANDOFF_DIR)/verilog/$(TOP).v $(ECO_HANDOFF_DIR)/verilog/$(PARTITION).v \
+	$(ECO_HANDOFF_TOP_SPEF) $(ECO_HANDOFF_SC_SPEF) \
+	$(ECO_HANDOFF_DIR)/upf/$(TOP).upf \
+	$(ECO_HANDOFF_TOP_SDC) $(ECO_HANDOFF_SC_SDC)
+
+.PHONY: eco-handoff eco-handoff-check
+eco-handoff: $(ECO_HANDOFF_VIEWS)
+	@cd $(ECO_HANDOFF_DIR) && find . -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+
+eco-handoff-check: $(ECO_HANDOFF_VIEWS)
+	$(HANDOFF_CHECK) --folder $(ECO_HANDOFF_DIR)
+
+$(ECO_HANDOFF_DIR)/gds/$(TOP).gds: $(ECO_FINAL_TOP).gds
+	$(copy_view)
+$(ECO_HANDOFF_DIR)/lef/$(PARTITION).lef: $(ECO_ABSTRACT_DIR)/$(PARTITION).lef
+	$(copy_view)
+$(ECO_HANDOFF_SC_LIBS): $(ECO_HANDOFF_DIR)/lib/%: $(ECO_ABSTRACT_DIR)/%
+	$(copy_view)
+$(ECO_HANDOFF_DIR)/verilog/$(TOP).v: $(ECO_FINAL_TOP).v
+	$(copy_view)
+$(ECO_HANDOFF_DIR)/verilog/$(PARTITION).v: $(ECO_FINAL_SC).v
+	$(copy_view)
+$(ECO_HANDOFF_DIR)/upf/$(TOP).upf: upf/$(TOP).upf
+	$(copy_view)
+$(ECO_HANDOFF_TOP_SPEF): $(ECO_FINAL_TOP).spef
+	$(copy_view)
+$(ECO_HANDOFF_SC_SPEF): $(ECO_FINAL_SC).spef
+	$(copy_view)
+
+$(ECO_HANDOFF_TOP_LIBS): $(ECO_HANDOFF_DIR)/lib/$(TOP)_%.lib: $(ECO_FINAL_TOP).odb $(ECO_FINAL_TOP).spef \
+    $(ECO_ABSTRACT_DIR)/$(PARTITION)_%.lib $(HANDOFF_WORK)/$(TOP)_views.sdc $(TOP_SDC_FILES) \
+    flow/handoff/views.tcl flow/$(TOP)/partition.tcl $(FLOW_LIBRARY)
+	@mkdir -p $(dir $@) $(ECO_HANDOFF_DIR)/lef $(ECO_HANDOFF_WORK)
+	RESULTS_DIR=$(ECO_TOP) DESIGN_NAME=$(TOP) LOAD_STAGE=final CLOCK_TREE_BUILT=1 \
+	  SDC_FILE=$(HANDOFF_WORK)/$(TOP)_views.sdc ADDITIONAL_LIBS="$(MACRO_LIBS)" ADDITIONAL_LEFS="$($(TOP)_LEFS)" \
+	  CORNERS=$(VIEW_CORNER_$*) PARTITION_VIEWS=1 ABSTRACT_DIR=$(ECO_ABSTRACT_DIR) \
+	  VIEW_DIR=$(dir $@) VIEW_CORNER=$* VIEW_SPEF=$(ECO_FINAL_TOP).spef \
+	  $(if $(filter ss,$*),VIEW_LEF=$(ECO_HANDOFF_DIR)/lef/$(TOP).lef) \
+	  $(PNR) -threads $(PNR_THREADS) -exit flow/handoff/views.tcl > $(ECO_HANDOFF_WORK)/views_$*.log 2>&1 \
+	  || { tail -30 $(ECO_HANDOFF_WORK)/views_$*.log; exit 1; }
+
+$(ECO_HANDOFF_DIR)/lef/$(TOP).lef: $(ECO_HANDOFF_DIR)/lib/$(TOP)_ss.lib ;
+
+$(ECO_HANDOFF_TOP_SDC): $(ECO_HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(ECO_FINAL_TOP).odb constraints/$(TOP)_%.sdc $(TOP_SDC_FILES) \
+    $(ECO_TOP_VIEWS) flow/handoff/mode.tcl $(FLOW_LIBRARY)
+	@mkdir -p $(dir $@) $(ECO_HANDOFF_WORK)
+	RESULTS_DIR=$(ECO_TOP) DESIGN_NAME=$(TOP) LOAD_STAGE=final CLOCK_TREE_BUILT=1 \
+	  SDC_FILE=constraints/$(TOP)_$*.sdc ADDITIONAL_LIBS="$(MACRO_LIBS)" ADDITIONAL_LEFS="$($(TOP)_LEFS)" \
+	  CORNERS="$($(TOP)_CORNERS)" PARTITION_VIEWS=1 ABSTRACT_DIR=$(ECO_ABSTRACT_DIR) MODE_SDC=$@ \
+	  $(PNR) -threads $(PNR_THREADS) -exit flow/handoff/mode.tcl > $(ECO_HANDOFF_WORK)/$(TOP)_$*.log 2>&1 \
+	  || { tail -30 $(ECO_HANDOFF_WORK)/$(TOP)_$*.log; exit 1; }
+
+$(ECO_HANDOFF_SC_SDC): $(ECO_HANDOFF_DIR)/sdc/$(PARTITION)_%.sdc: $(ECO_FINAL_SC).odb constraints/$(PARTITION)_%.sdc \
+    $(SC_SDC_FILES) flow/handoff/mode.tcl $(FLOW_LIBRARY)
+	@mkdir -p $(dir $@) $(ECO_HANDOFF_WORK)
+	RESULTS_DIR=$(ECO_SC) DESIGN_NAME=$(PARTITION) LOAD_STAGE=final CLOCK_TREE_BUILT=1 \
+	  SDC_FILE=constraints/$(PARTITION)_$*.sdc ADDITIONAL_LIBS="$(MACRO_LIBS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+	  CORNERS="$($(PARTITION)_CORNERS)" MODE_SDC=$@ \
+	  $(PNR) -threads $(PNR_THREADS) -exit flow/handoff/mode.tcl > $(ECO_HANDOFF_WORK)/$(PARTITION)_$*.log 2>&1 \
+	  || { tail -30 $(ECO_HANDOFF_WORK)/$(PARTITION)_$*.log; exit 1; }
+
+# The clamp check on the ECO's top netlist
+.PHONY: eco-clamp-check
+eco-clamp-check: $(ECO_FINAL_TOP).v upf/$(TOP).upf $(ECO_ABSTRACT_DIR)/$(PARTITION).lef
+	$(PYTHON) scripts/check_clamps.py --upf upf/$(TOP).upf \
+	  $(foreach lef,$(SC_LEF) $(MACRO_LEFS) $(ECO_ABSTRACT_DIR)/$(PARTITION).lef,--lef $(lef)) \
+	  $(foreach lib,$(LIB_FILES_SLOW),--lib $(lib)) $<
