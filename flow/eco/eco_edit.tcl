@@ -61,12 +61,15 @@ proc eco_flop {name master sibling} {
     error "eco: $master has no scan twin"
   }
   set neighbour [eco_instance $sibling]
-  set inst [odb::dbInst_create $::eco_block [eco_master $twin] $name]
+  # The database keeps the brackets of a flattened name escaped, as the
+  # release's registers have them, so that every reader of the DEF and the
+  # netlist takes the name as one instance and not as a bus bit
+  set inst [odb::dbInst_create $::eco_block [eco_master $twin] [string map {[ \\[ ] \\]} $name]]
   lassign [$neighbour getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  lappend ::eco_added $name
-  lappend ::eco_flops $name
+  lappend ::eco_added [$inst getName]
+  lappend ::eco_flops [$inst getName]
 
   foreach pin {CLK SE} {
     set net [[$neighbour findITerm $pin] getNet]

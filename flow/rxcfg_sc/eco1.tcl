@@ -58,3 +58,10 @@ foreach name $::eco_removed {
   puts $out "removed $name"
 }
 close $out
+
+# The patch stops the flow on a router violation or on negative slack at
+# either corner, as the release's routed checks would
+if {$violations > 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  error "eco: $violations router violations, setup [slack_ns [sta::worst_slack_cmd max]] ns,\
+    hold [slack_ns [sta::worst_slack_cmd min]] ns"
+}
