@@ -111,6 +111,11 @@ flat_figures() {
   ! grep -h ' setup .* hold ' "$table" | grep -v -q 'setup .*(0 failing).*hold .*(0 failing)'
 }
 
+handoff_figures() {
+  grep -h -E '^handoff check:|^clamp check:' "$1"
+  grep -q '^clamp check: PASS' "$1"
+}
+
 targets_figures() {
   grep -E '^(pass|MISS)|check_targets:' "$1"
   grep -q 'check_targets: PASS' "$1"
@@ -144,6 +149,9 @@ step flat_timing flat_figures "$make" flat-timing FLAT_DIR="$layouts/flat" \
   FLAT_SPEF_TOP_slow="$final_top.spef" FLAT_SPEF_TOP_fast="$final_top.spef" \
   FLAT_SPEF_SC_slow="$final_sc.spef" FLAT_SPEF_SC_fast="$final_sc.spef" FLAT_CLOCK_TREE_BUILT=1
 step targets targets_figures "$PYTHON" scripts/check_targets.py "$layouts"
+if [ "$release" = eco1 ]; then
+  step handoff handoff_figures "$make" eco-handoff-check eco-clamp-check
+fi
 
 if [ "$failed" -eq 0 ]; then
   record "make signoff: PASS, every step passed"
