@@ -1,0 +1,103 @@
+{
+  "top": "rxcfg_sc",
+  "files": [
+    "build/eco1/src/rtl/rxcfg_pkg.sv",
+    "build/eco1/src/rtl/rxcfg_divider.sv",
+    "build/eco1/src/rtl/rxcfg_mcs_table.sv",
+    "build/eco1/src/rtl/rxcfg_tbs_table.sv",
+    "build/eco1/src/rtl/rxcfg_lifting_size.sv",
+    "build/eco1/src/rtl/rxcfg_symbol_plan.sv",
+    "build/eco1/src/rtl/rxcfg_tb_pipe.sv",
+    "build/eco1/src/rtl/rxcfg_ratematch.sv",
+    "build/eco1/src/rtl/rxcfg_remap_count.sv",
+    "build/eco1/src/rtl/rxcfg_remap_pack.sv",
+    "build/eco1/src/rtl/rxcfg_remap.sv",
+    "build/eco1/src/rtl/rxcfg_sram_256x64.sv",
+    "build/eco1/src/rtl/rxcfg_sram_32x46.sv",
+    "build/eco1/src/rtl/rxcfg_bank.sv",
+    "build/eco1/src/rtl/rxcfg_streamer.sv",
+    "build/eco1/src/rtl/rxcfg_mbist.sv",
+    "build/eco1/src/rtl/rxcfg_lane_regs.sv",
+    "build/eco1/src/rtl/rxcfg_lane.sv",
+    "build/eco1/src/rtl/rxcfg_sc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst_sc_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rxcfg_tb",
+    "files": [
+      "build/eco1/src/rtl/rxcfg_sync.sv",
+      "build/eco1/src/rtl/rxcfg_reset_sync.sv",
+      "build/eco1/src/rtl/rxcfg_ingress.sv",
+      "build/eco1/src/rtl/rxcfg_strobe_in.sv",
+      "build/eco1/src/rtl/rxcfg_bridge_cfg.sv",
+      "build/eco1/src/rtl/rxcfg_bridge_core.sv",
+      "build/eco1/src/rtl/rxcfg_bridge.sv",
+      "build/eco1/src/rtl/rxcfg_regs.sv",
+      "build/eco1/src/rtl/rxcfg_domain_ctrl.sv",
+      "build/eco1/src/rtl/rxcfg_clock_gate.sv",
+      "build/eco1/src/rtl/rxcfg_clamp.sv",
+      "build/eco1/src/rtl/rxcfg_east.sv",
+      "build/eco1/src/rtl/rxcfg.sv",
+      "build/eco1/src/tb/rxcfg_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/vectors",
+      "build/eco1/vectors"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=basic +vectors=r1 +next=crs_alt +next_root=build/eco1/vectors",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=port_reset",
+      "+test=power",
+      "+test=bist",
+      "+test=bist +sram_fault=g_lane[0].u_lane.u_bank.g_macros[0].u_remap +fault_lane=1 +fault_macro=0",
+      "+test=slots",
+      "+test=settings",
+      "+test=tables"
+    ],
+    "instance": "dut.u_sc",
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco1/src/model/rxcfg_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/rxcfg_sc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst",
+      "doc/microarchitecture.rst"
+    ]
+  }
+}
