@@ -187,3 +187,55 @@ P11  The routed top spread its registers' clock       minor    The ECO stage eve
      arrivals over 30 ps at the slow corner, against           wires and gives lane 0's earliest leaves
      the floorplan document's 20 ps.                           smaller buffers. The spread is now 18 ps.
 ==== ================================================ ======== ============================================ ======================
+
+Review of ECO 1
+---------------
+
+ECO 1 moves the second DMRS symbol of pos1 with l0 = 3 to 12 under the new
+lane setting ``lte_crs_alt`` (specification, symbol plan). Before the RTL
+patch was written, a reviewer with no part in the change read the
+requirements, the specification and the interface specification with the
+change, and the release's RTL for what release 1.0 does. It worked the
+standard's conditions, the snapshot timing, PTRS after the moved symbol,
+grants that end at symbol 11 or 12 or start at 11 to 13, the malformed checks,
+the TBS, G, E and k0, the register map and pos3 with l0 = 3 through the text,
+and checked its counts with a short script of the specification's rules. The
+split of the standard's three conditions between software and the lane, the
+PTRS examples, the grants by end and start symbol, the TBS of every grant that
+release 1.0 computes and the release's free bit 6 were found sound. The faults
+it showed were fixed in the specification before the patch.
+
+==== ================================================ ======== ============================================ ========================
+#    failing case                                     severity fix                                          covered by
+==== ================================================ ======== ============================================ ========================
+E1   With the bit, a two-symbol grant from symbol 12  medium   One rule: a grant from symbol 12 is computed run ``r1`` with
+     with type 1, two CDM groups and xOverhead 12 has          when ``N'_RE`` is above 0 and dropped        ``crs_alt`` (one-symbol
+     ``N'_RE`` = 0 and is malformed, while the text            otherwise, with worked examples.             grants from 12 that are
+     said that such grants are computed.                                                                    computed, at 0 and below
+                                                                                                            0); model unit tests
+E2   The snapshot rule was stated in internal cycles  medium   The interface gives the outcome at the ports run ``r1`` with
+     that no port shows, and said nothing of grants            (before ``cfg_req`` the old value, after     ``crs_alt``: a write
+     that wait in the lane's queue.                            ``cfg_ack`` the new one, either between),    during a 275-PRB grant
+                                                               and says that a queued grant takes the       and a sweep of the write
+                                                               values at its acceptance from the queue.     across a grant's
+                                                                                                            acceptance, lane 0 only;
+                                                                                                            the queued case is not
+                                                                                                            tested
+E3   At L_PTRS 2 the PTRS symbols move but stay six,  minor    G and E change exactly when the number of    run ``r1`` with
+     so G and E do not change, while the text said             PTRS symbols changes, which it can do either ``crs_alt`` (the
+     they change wherever the PTRS symbols move.               way; examples of both.                       specification's example
+                                                                                                            grants); model unit
+                                                                                                            tests
+E4   The PTRS count does not reach symbol 12 in the   minor    Wording corrected: the count restarts at 12  as E3
+     L_PTRS 4 example, and symbol 11 can be a PTRS             where it reaches it, and symbol 11 is a data
+     symbol or not allocated.                                  or PTRS symbol where allocated.
+E5   The restrictions left out the start symbol and   minor    All three stand in the restrictions and the  set ``crs_alt_columns``
+     length of a type A grant, ld 3 and 4 with l0 =            symbol plan, with what the lane does.        (l0 2 and 3 under the
+     3, and that software owns two of the three                                                             bit); ld 3 and 4 with l0
+     conditions.                                                                                            = 3 only by the
+                                                                                                            release's runs
+E6   Software cannot tell release 1.1 from 1.0, and   minor    The interface says that such bits are        run ``r1`` with
+     the rule for bits that a register does not list           ignored and read 0, and that software        ``crs_alt`` (writes of
+     was missing.                                              detects release 1.1 by reading back bit 6.   all ones read back with
+                                                                                                            bit 6 as written)
+==== ================================================ ======== ============================================ ========================

@@ -9,6 +9,27 @@ north edge. This page lists what the chip around the block must provide. Bus
 formats and registers are in the Hokitika-RXCFG interface specification, and
 what the block computes is in the Hokitika-RXCFG specification.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1. It adds one lane setting, bit 6 of the
+lane register PDSCH (``lte_crs_alt``), which moves the second DMRS symbol of
+pos1 with l0 = 3 from symbol 11 to 12 for a carrier that shares its spectrum
+with LTE (interface specification, lane registers; specification, symbol
+plan). The bit resets to 0, so software written for release 1.0 runs
+unchanged. Software tells the releases apart by writing bit 6 and reading it
+back, since release 1.0 reads it as 0.
+
+The change was made as an ECO on the released layouts of both levels. The
+pins, their order, the outline, the place of every cell of release 1.0, the
+clock tree and the M8 and M9 grid are those of release 1.0, and the
+partition's abstract has the same pins and outline. Every other view is
+written again from the ECO's layouts: ``make eco-handoff`` fills
+``build/eco1/handoff/`` with the same views as ``make handoff`` does for
+release 1.0, and a chip that took release 1.0 replaces all of them but the
+UPF, which is unchanged. The tables below hold for both releases unless they
+say otherwise.
+
 Pins
 ----
 
@@ -330,6 +351,9 @@ The session logs are kept in ``build/rxcfg/handoff/``, the damaged copies in
 Limits
 ------
 
+- In release 1.1, the write of ``lte_crs_alt`` across a grant's acceptance
+  has been tested on lane 0 only, and no test queues grants behind a full
+  bank while the bit is written.
 - The partition has no testbench of its own driven at its ports. It is
   tested where it stands, through the top's ports, so behaviour that the
   top's strobe filter keeps from it (strobes closer than 32 cycles) is not
