@@ -21,7 +21,7 @@ R1   A 46-bit header word cannot hold the 31-bit      serious  The seed is store
                                                                                                              tests
 R2   A cfg reset just after a write's request clears  serious  Held address and data have no reset; each    run ``reset_cfg``
      the held address and data, so the core writes 0           side waits for the other's level low; a       and ``reset_core``
-     to address 0; a core reset mid-crossing lets             request already high at reset release is
+     to address 0; a core reset mid-crossing lets              request already high at reset release is
      the core perform a request the cfg side has               answered with ``cfg_error``.
      already failed.
 R3   The partition clock gate resets closed, so in    serious  The gate's test enable is ``test_mode``.      scan shift simulation
@@ -86,7 +86,7 @@ S2   A reset that asserts at once drops ready inside  serious  Both resets are s
 S3   A core reset shorter than a cfg period is missed serious  The core side answers a request that is      run ``reset_core``
      by the cfg side, and the core then ignores the            already high at its reset release with an
      still-high request, so the port hangs.                    error acknowledge and no effect.
-S4   An ignored early slot-start strobe leaves the    serious  Every accepted strobe compares its slot     run ``slots``
+S4   An ignored early slot-start strobe leaves the    serious  Every accepted strobe compares its slot      run ``slots``
      old bank active, and the next symbols of the new          with the active bank's tag, and the buses
      slot stream the old slot's configuration.                 stay quiet when they differ.
 ==== ================================================ ======== ============================================ ======================

@@ -8,40 +8,40 @@ Hokitika-RXCFG specification.
 Ports
 -----
 
-===================== ======= ===== =========== ========================================
-port                  dir     edge  clock       meaning
-===================== ======= ===== =========== ========================================
-``clk_core``          in      south             core clock, 1.05 GHz
-``clk_cfg``           in      south             register port clock, 400 MHz
-``rst_core_n``        in      south             core reset, asynchronous, active low
-``rst_cfg_n``         in      south             register port reset, asynchronous,
-                                                active low
-``grant_valid``       in      west  clk_core    a grant record is offered
-``grant_data[127:0]`` in      west  clk_core    the grant record
-``grant_ready``       out     west  clk_core    the record is taken at this edge
-``strobe_valid``      in      west  clk_core    a symbol strobe
-``strobe_symbol[3:0]`` in     west  clk_core    symbol 0 to 13 of the slot
-``strobe_slot[3:0]``  in      west  clk_core    continuous slot count modulo 16
-``dmap_valid[3:0]``   out     east  clk_core    a demapper beat of lane l
-``dmap_data[511:0]``  out     east  clk_core    lane l on bits [128l+127:128l]
-``dscr_valid[3:0]``   out     east  clk_core    a descrambler beat of lane l
-``dscr_data[191:0]``  out     east  clk_core    lane l on bits [48l+47:48l]
-``ldpc_valid[3:0]``   out     east  clk_core    an LDPC decoder beat of lane l
-``ldpc_data[255:0]``  out     east  clk_core    lane l on bits [64l+63:64l]
-``cfg_req``           in      south clk_cfg     four-phase request
-``cfg_write``         in      south clk_cfg     1 for a write
-``cfg_addr[11:0]``    in      south clk_cfg     word address
-``cfg_wdata[31:0]``   in      south clk_cfg     write data
-``cfg_ack``           out     south clk_cfg     four-phase acknowledge
-``cfg_error``         out     south clk_cfg     the access was refused, valid with
-                                                ``cfg_ack``
-``cfg_rdata[31:0]``   out     south clk_cfg     read data, valid with ``cfg_ack``
-``test_mode``         in      south             test mode: clamps transparent,
-                                                partition clock free
-``scan_en``           in      south             scan shift enable
-``scan_in[17:0]``     in      south             scan chain inputs
-``scan_out[17:0]``    out     south             scan chain outputs
-===================== ======= ===== =========== ========================================
+====================== ======= ===== =========== ========================================
+port                   dir     edge  clock       meaning
+====================== ======= ===== =========== ========================================
+``clk_core``           in      south             core clock, 1.05 GHz
+``clk_cfg``            in      south             register port clock, 400 MHz
+``rst_core_n``         in      south             core reset, asynchronous, active low
+``rst_cfg_n``          in      south             register port reset, asynchronous,
+                                                 active low
+``grant_valid``        in      west  clk_core    a grant record is offered
+``grant_data[127:0]``  in      west  clk_core    the grant record
+``grant_ready``        out     west  clk_core    the record is taken at this edge
+``strobe_valid``       in      west  clk_core    a symbol strobe
+``strobe_symbol[3:0]``  in     west  clk_core    symbol 0 to 13 of the slot
+``strobe_slot[3:0]``   in      west  clk_core    continuous slot count modulo 16
+``dmap_valid[3:0]``    out     east  clk_core    a demapper beat of lane l
+``dmap_data[511:0]``   out     east  clk_core    lane l on bits [128l+127:128l]
+``dscr_valid[3:0]``    out     east  clk_core    a descrambler beat of lane l
+``dscr_data[191:0]``   out     east  clk_core    lane l on bits [48l+47:48l]
+``ldpc_valid[3:0]``    out     east  clk_core    an LDPC decoder beat of lane l
+``ldpc_data[255:0]``   out     east  clk_core    lane l on bits [64l+63:64l]
+``cfg_req``            in      south clk_cfg     four-phase request
+``cfg_write``          in      south clk_cfg     1 for a write
+``cfg_addr[11:0]``     in      south clk_cfg     word address
+``cfg_wdata[31:0]``    in      south clk_cfg     write data
+``cfg_ack``            out     south clk_cfg     four-phase acknowledge
+``cfg_error``          out     south clk_cfg     the access was refused, valid with
+                                                 ``cfg_ack``
+``cfg_rdata[31:0]``    out     south clk_cfg     read data, valid with ``cfg_ack``
+``test_mode``          in      south             test mode: clamps transparent,
+                                                 partition clock free
+``scan_en``            in      south             scan shift enable
+``scan_in[17:0]``      in      south             scan chain inputs
+``scan_out[17:0]``     out     south             scan chain outputs
+====================== ======= ===== =========== ========================================
 
 The grant link, the strobe and the east buses are synchronous to ``clk_core``.
 The east buses are valid-only: a beat is taken in every cycle in which its
@@ -54,22 +54,22 @@ the scan shift simulation.
 Grant record
 ------------
 
-============ ======= ==========================================================
-bits         field   meaning
-============ ======= ==========================================================
-1:0          lane    target lane, 0 to 3
-5:2          slot    slot tag, the continuous slot count modulo 16
-14:6         prb_start first allocated PRB, 0 to 274
-23:15        prb_count allocated PRBs, 1 to 275
-27:24        sym_start first allocated symbol, 0 to 13
-31:28        sym_count allocated symbols, 1 to 14
-36:32        mcs     MCS index in the lane's table
-38:37        layers_m1 layers minus 1
-40:39        rv      redundancy version
-42:41        cdm_groups DMRS CDM groups without data, 1 to 3
-58:43        rnti    C-RNTI
-127:59       reserved written as 0, ignored
-============ ======= ==========================================================
+============ =========== ==========================================================
+bits         field       meaning
+============ =========== ==========================================================
+1:0          lane        target lane, 0 to 3
+5:2          slot        slot tag, the continuous slot count modulo 16
+14:6         prb_start   first allocated PRB, 0 to 274
+23:15        prb_count   allocated PRBs, 1 to 275
+27:24        sym_start   first allocated symbol, 0 to 13
+31:28        sym_count   allocated symbols, 1 to 14
+36:32        mcs         MCS index in the lane's table
+38:37        layers_m1   layers minus 1
+40:39        rv          redundancy version
+42:41        cdm_groups  DMRS CDM groups without data, 1 to 3
+58:43        rnti        C-RNTI
+127:59       reserved    written as 0, ignored
+============ =========== ==========================================================
 
 A record is taken at every clock edge at which ``grant_valid`` and
 ``grant_ready`` are both high. ``grant_ready`` is low only during and just after

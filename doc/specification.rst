@@ -42,14 +42,14 @@ off.
 Clocks and resets
 -----------------
 
-============ ============================ ====================== =============
-clock        period                       domain                 uncertainty
-============ ============================ ====================== =============
-``clk_core`` 952 ps (1.05 GHz)            all but the port front  30 ps setup,
-                                          end                     8 ps hold
-``clk_cfg``  2.5 ns (400 MHz)             register port front end 75 ps setup,
-                                                                  8 ps hold
-============ ============================ ====================== =============
+============ ============================ ======================== =============
+clock        period                       domain                   uncertainty
+============ ============================ ======================== =============
+``clk_core`` 952 ps (1.05 GHz)            all but the port front    30 ps setup,
+                                          end                       8 ps hold
+``clk_cfg``  2.5 ns (400 MHz)             register port front end   75 ps setup,
+                                                                    8 ps hold
+============ ============================ ======================== =============
 
 Both clocks run at 10 ns in scan shift. The two clocks are asynchronous. The
 partition's clock is ``clk_core`` after an always-on clock gate
@@ -92,17 +92,17 @@ snapshot of its RRC settings, so that a settings write takes effect from the nex
 accepted grant. Three units then work in parallel, each writing its own macro of
 the shadow bank:
 
-================== ====================================== ====================
-unit               work                                   writes
-================== ====================================== ====================
-``rxcfg_tb_pipe``  symbol plan, TBS, base graph,          header macro
-                   segmentation, G, scrambling seed,
-                   per-symbol bit offsets
-``rxcfg_ratematch`` E, k0 and LLR offset of each code     descriptor macro
-                   block; symbol descriptors
-``rxcfg_remap``    W PRBs a cycle classified, data REs    RE-map macro
-                   totalled per symbol
-================== ====================================== ====================
+==================== ====================================== ====================
+unit                 work                                   writes
+==================== ====================================== ====================
+``rxcfg_tb_pipe``    symbol plan, TBS, base graph,          header macro
+                     segmentation, G, scrambling seed,
+                     per-symbol bit offsets
+``rxcfg_ratematch``  E, k0 and LLR offset of each code      descriptor macro
+                     block; symbol descriptors
+``rxcfg_remap``      W PRBs a cycle classified, data REs    RE-map macro
+                     totalled per symbol
+==================== ====================================== ====================
 
 The symbol plan is ready a few cycles after acceptance. It holds, for each of
 the 14 symbols, whether it is allocated, carries DMRS or carries PTRS, and the
@@ -227,14 +227,14 @@ PTRS is present when ``ptrs_enable`` is set and both densities below exist
 thresholds ``ptrs_mcs1`` to ``ptrs_mcs3`` and the frequency density from
 ``prb_count`` against ``ptrs_nrb0`` and ``ptrs_nrb1``:
 
-=============================== ============ ================================ ============
-MCS                             L_PTRS       PRBs                             K_PTRS
-=============================== ============ ================================ ============
-below ``ptrs_mcs1``             absent       below ``ptrs_nrb0``              absent
-``ptrs_mcs1`` to ``ptrs_mcs2-1`` 4           ``ptrs_nrb0`` to ``ptrs_nrb1-1`` 2
-``ptrs_mcs2`` to ``ptrs_mcs3-1`` 2           ``ptrs_nrb1`` and above          4
-``ptrs_mcs3`` and above         1
-=============================== ============ ================================ ============
+================================== ======= ================================== =======
+MCS                                L_PTRS  PRBs                               K_PTRS
+================================== ======= ================================== =======
+below ``ptrs_mcs1``                absent  below ``ptrs_nrb0``                absent
+``ptrs_mcs1`` to ``ptrs_mcs2-1``   4       ``ptrs_nrb0`` to ``ptrs_nrb1-1``   2
+``ptrs_mcs2`` to ``ptrs_mcs3-1``   2       ``ptrs_nrb1`` and above            4
+``ptrs_mcs3`` and above            1
+================================== ======= ================================== =======
 
 PTRS symbols follow TS 38.211, 7.4.1.2.2, counted from ``sym_start``: with
 ``i = 0`` and ``l_ref = 0``, while ``l_ref + i * L_PTRS < sym_count``, if any
@@ -377,21 +377,21 @@ active bank. When it has an active bank with that tag, the lane streams symbol
 quiet for that strobe. An ignored slot-start strobe therefore silences the
 following symbols of the new slot instead of streaming the old slot's bank.
 
-========== ===================== ============================================
-bus        source                burst for symbol l
-========== ===================== ============================================
-demapper   RE map                9 beats of 128 bits, one every second cycle:
-                                 RE-map words ``18l + 2k`` (low half) and
-                                 ``18l + 2k + 1`` (high half), k = 0 to 8
-descrambler header               2 beats of 48 bits in consecutive cycles:
-                                 the seed, then the symbol's bit offset and
-                                 bit count
-LDPC       descriptors, header   the symbol descriptor; at symbol 0, after one
-                                 idle cycle, the four TB header words; then
-                                 each code-block descriptor not sent yet in
-                                 this slot whose LLR offset is below the end of
-                                 symbol l (bit offset plus bit count)
-========== ===================== ============================================
+============ ===================== ============================================
+bus          source                burst for symbol l
+============ ===================== ============================================
+demapper     RE map                9 beats of 128 bits, one every second cycle:
+                                   RE-map words ``18l + 2k`` (low half) and
+                                   ``18l + 2k + 1`` (high half), k = 0 to 8
+descrambler   header               2 beats of 48 bits in consecutive cycles:
+                                   the seed, then the symbol's bit offset and
+                                   bit count
+LDPC         descriptors, header   the symbol descriptor; at symbol 0, after one
+                                   idle cycle, the four TB header words; then
+                                   each code-block descriptor not sent yet in
+                                   this slot whose LLR offset is below the end of
+                                   symbol l (bit offset plus bit count)
+============ ===================== ============================================
 
 The TB header and the scrambling seed are kept once, in the header macro, and
 the descriptor macro holds only the symbol and code-block descriptors. The
