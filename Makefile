@@ -146,16 +146,17 @@ targets-check-bad:
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/$(PARTITION) $(BUILD)/signoff/$(TOP) $(FLAT_DIR)
 
-# Merged top layout with the partition's own cells and wires. As with flat
-# timing, the GDS is read but is no prerequisite, so that this never starts a
-# layout stage.
+# Merged top layout of release 1.1 with the partition's own cells and wires.
+# As with flat timing, the GDS is read but is no prerequisite, so that this
+# never starts a layout stage.
 PYTHON_EXE ?= python3
 MERGED_IMAGE := doc/images/$(TOP)_merged.png
+MERGED_GDS ?= $(ECO_FINAL_TOP).gds
 .PHONY: image-merged
 image-merged:
-	@test -f $(FINAL_TOP).gds || { echo "image-merged: no merged GDS at $(FINAL_TOP).gds"; exit 1; }
+	@test -f $(MERGED_GDS) || { echo "image-merged: no merged GDS at $(MERGED_GDS)"; exit 1; }
 	@mkdir -p $(BUILD)/$(TOP)/images
-	$(PYTHON_EXE) scripts/draw_merged.py --gds $(FINAL_TOP).gds --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	$(PYTHON_EXE) scripts/draw_merged.py --gds $(MERGED_GDS) --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  --lef $(MACRO_LEFS) --partition $(PARTITION) --width 900 --oversize 6 --out $(BUILD)/$(TOP)/images/merged.png
 	convert $(BUILD)/$(TOP)/images/merged.png -resize 900x -colors 64 PNG8:$(MERGED_IMAGE)
 
