@@ -79,26 +79,26 @@ Partition ports
 ``scan_en``, ``scan_in[SC_CHAINS-1:0]`` and ``scan_out[SC_CHAINS-1:0]`` (tied
 low until scan insertion), and for its three lanes, index i for lane i + 1:
 
-====================================== ===== ========================================
-signal                                 dir   meaning
-====================================== ===== ========================================
-``grant_valid[2:0]``                   in    one-hot, to lane i
-``grant_data[58:0]``                   in    shared by the three lanes: the grant
-                                             record without its reserved bits
-``grant_ready[2:0]``                   out
-``strobe_valid``, ``strobe_symbol``,   in    one copy, fanned out to the three lanes
+========================================= ===== ========================================
+signal                                    dir   meaning
+========================================= ===== ========================================
+``grant_valid[2:0]``                      in    one-hot, to lane i
+``grant_data[58:0]``                      in    shared by the three lanes: the grant
+                                                record without its reserved bits
+``grant_ready[2:0]``                      out
+``strobe_valid``, ``strobe_symbol``,      in    one copy, fanned out to the three lanes
 ``strobe_slot``
-``dmap_valid[2:0]``, ``dmap_data[383:0]`` out lane i on bits [128i+127:128i]
+``dmap_valid[2:0]``, ``dmap_data[383:0]`` out   lane i on bits [128i+127:128i]
 ``dscr_valid[2:0]``, ``dscr_data[143:0]`` out
 ``ldpc_valid[2:0]``, ``ldpc_data[191:0]`` out
-``reg_valid``, ``reg_write``,          in    ``reg_lane`` 0 to 2 selects lane i
+``reg_valid``, ``reg_write``,             in    ``reg_lane`` 0 to 2 selects lane i
 ``reg_lane[1:0]``, ``reg_addr[7:0]``,
 ``reg_wdata[31:0]``
-``reg_ack``, ``reg_error``,            out   OR of the three lanes' responses
+``reg_ack``, ``reg_error``,               out   OR of the three lanes' responses
 ``reg_rdata[31:0]``
-``lane_available[2:0]``                out
-``lane_idle[2:0]``                     out
-====================================== ===== ========================================
+``lane_available[2:0]``                   out
+``lane_idle[2:0]``                        out
+========================================= ===== ========================================
 
 Units inside a lane
 -------------------

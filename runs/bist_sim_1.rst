@@ -45,7 +45,7 @@ bank B of lane 2 (``g_lane[1].u_lane.u_bank.g_macros[1].u_desc``), which is
 fail bit 3 of that lane. The model confirmed that it planted the fault in
 exactly one instance.
 
-.. code-block:: none
+.. code-block:: text
 
    bist: all lanes done at cycle 2767
    bist: lane 0 BIST_RESULT 0x100
@@ -54,7 +54,7 @@ exactly one instance.
    bist: lane 3 BIST_RESULT 0x100
    bist: PASS after 2977 core cycles
 
-.. code-block:: none
+.. code-block:: text
 
    bist_tb.harness.dut.u_sc.g_lane[1].u_lane.u_bank.g_macros[1].u_desc.u_macro: bit 3 of word 5 stuck at 1
    bist: lane 2 BIST_RESULT 0x108

@@ -73,7 +73,7 @@ words checked on lanes 1 to 3, both slots         393, 438, 478
 whole run                                         25,482 core cycles, 106 s, PASS
 ================================================= ===================================
 
-.. code-block:: none
+.. code-block:: text
 
    vectors: 24 grants, two TB descriptor words at symbol 0
    clamp_x: partition off at cycle 2108, 8970 registers and 18 macros set unknown
@@ -96,7 +96,7 @@ each of its runs failed as it must:
   not have, it reported LDPC word 1 of symbol 0 nine cycles after the strobe
   where ten were expected, on each of lanes 1 to 3, and failed.
 
-.. code-block:: none
+.. code-block:: text
 
    ERROR [cycle 42] unknown on dmap_data(lane 1)
    selftest_clamp: failed as expected
@@ -115,7 +115,7 @@ netlists (``make synth`` at that commit, in a separate build folder) passed the
 same bench against the current workload set, in the new form, with lane 0's
 word count up by 2 a slot for the two extra TB header words:
 
-.. code-block:: none
+.. code-block:: text
 
    vectors: 24 grants, TB header words 0 to 3 after one idle cycle at symbol 0
    clamp_x: 21384 cycles with the clamps holding unknown inputs, 0 with unknown clamp outputs

@@ -25,7 +25,7 @@ in, so over a 256x64 memory the sixteenth VDD strap reached 80 nm past the end
 of every VDD pin. That happened on the east edge of each mirrored descriptor
 memory, 55 pins a memory, six memories:
 
-.. code-block:: none
+.. code-block:: text
 
    [WARNING PDN-0110] No via inserted between M4 and M5 at (154.0420, 11.1840) - (154.0820, 11.2800) on VDD_SC
    [WARNING PDN-0110] No via inserted between M5 and M6 at (138.9220, 52.7500) - (139.0420, 52.8000) on VDD_SC
@@ -60,7 +60,7 @@ edge, 13.9 um, and rows under the 14 um tap minimum are cut. The strip's
 461 um2 of cells were left with 192 um2 of rows, all of them in the band's east
 end, and the top's grid stage stopped in its quick placement:
 
-.. code-block:: none
+.. code-block:: text
 
    [ERROR GPL-0301] Utilization 240.602 % exceeds 100% in region east_strip.
 

@@ -62,7 +62,7 @@ rxcfg     VSS     4.29     0.613    1.9      ``clkbuf_leaf_5_clk_core`` (3.6, 13
 Partition coordinates are its own (its origin is at 67.824, 15.12 um in the
 top). Both levels pass their limits. The run's lines:
 
-.. code-block:: none
+.. code-block:: text
 
    PASS  power        3 of 3 items passed, 749 s
    PASS  ir           2 of 2 items passed, 819 s

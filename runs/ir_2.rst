@@ -33,7 +33,7 @@ rxcfg     VSS     6.68     0.955    1.9      the partition's supply pins
 
 Partition coordinates are its own. The runs' lines:
 
-.. code-block:: none
+.. code-block:: text
 
    rxcfg_sc  PASS  ir  2 of 2 items passed
              drop/VDD_SC 0.13171 % (at most 0.5), 0.922 mV at clkbuf_5_19__f_clk_core (126.252, 101.79)

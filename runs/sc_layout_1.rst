@@ -6,7 +6,7 @@ The first run of the partition through the new clock and route stages
 spacing violations on M4, all at the foot of a memory that stands on another
 one:
 
-.. code-block:: none
+.. code-block:: text
 
    violation type: Metal Spacing
            srcs: net:_09567_ inst:g_lane\[2\].u_lane.u_bank.g_macros\[0\].u_remap.u_macro

@@ -11,7 +11,7 @@ clock tree as built in its environment, and make passed that to the stages
 below it, so the placement was timed and repaired against an unbuffered,
 propagated clock:
 
-.. code-block:: none
+.. code-block:: text
 
    Result: place setup -15.658 ns, hold -14.572 ns, SLVT 0.052, utilization 0.808
 
@@ -22,7 +22,7 @@ rule, and the placement met its slack again (+0.037 ns, SLVT 3.3%).
 Sign-off of timing and layout (``--only timing,layout``) then failed two
 groups:
 
-.. code-block:: none
+.. code-block:: text
 
    FAIL  electrical   16 of 19 items passed
            fail slew/func/SS: 18 pins over; worst _42429_/A2 0.4094 ns (at most 0.32)

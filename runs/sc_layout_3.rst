@@ -9,7 +9,7 @@ well. The price was 19 ps of flow slack (+0.030 to +0.011 ns) and 17 um2.
 
 Electrical still failed on a single item:
 
-.. code-block:: none
+.. code-block:: text
 
    FAIL  electrical   18 of 19 items passed
            fail port_buffers: 1 ports meet logic with no buffer or pad between: grant_valid[1]

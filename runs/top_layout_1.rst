@@ -44,7 +44,7 @@ showed one more cause:
   placement). A second repair round after legalizing ends at +0.048 ns or
   better.
 
-.. code-block:: none
+.. code-block:: text
 
    first:  [WARNING GRT-9012] 5% of the die asks for more than detailed routing
            can fill, up to 1023% near (238.3, 14.8) um.

@@ -52,7 +52,7 @@ sign-off of it:
   sources of the register port's crossings now never end a chain, as
   synchronizer stages never did.
 
-.. code-block:: none
+.. code-block:: text
 
    fail hold/scan_shift/SS: -0.038928 ns (at least 0), scan_in[11] to
         u_lane0.u_remap.mismatch$_SDFFE_PP0P_/SI; 2 of 10551 endpoints miss

@@ -41,7 +41,7 @@ The other changes:
   band, and among trials within 0.1 mV of the least worst drop they keep the
   least sum over the rails. They chose the same 18 sites as before.
 
-.. code-block:: none
+.. code-block:: text
 
    Result: 747 shapes of VDD_AO over the partition cut or handed to VDD_SC
    Result: 672 vias from VDD_SC on M8 to the partition's pins
@@ -83,7 +83,7 @@ top's port constraints (``scan_in[10]`` already had an input delay with a
 reference pin), which were corrected in the meantime. The second run passed
 both checks:
 
-.. code-block:: none
+.. code-block:: text
 
    PASS  power        4 of 4 items passed, 767 s
          note: each rxcfg_sc counts with the 36.6 mW of its own run
