@@ -15,6 +15,22 @@ rxcfg,setup_slack_ns,0.056818
 rxcfg,synth_cells,19894
 rxcfg,timed_endpoints,45477
 rxcfg,wire_length_um,243248
+rxcfg-eco1,bench_commit_cycles,265
+rxcfg-eco1,bench_strobe_latency_cycles,8
+rxcfg-eco1,cell_area_um2,4419.5
+rxcfg-eco1,core_area_um2,34749.2
+rxcfg-eco1,die_area_um2,35609.3
+rxcfg-eco1,die_aspect_ratio,2.00162
+rxcfg-eco1,excepted_endpoints,2202
+rxcfg-eco1,exceptions,16
+rxcfg-eco1,hold_slack_ns,0.01719
+rxcfg-eco1,max_delays_ns,0.952
+rxcfg-eco1,period_ns,0.952
+rxcfg-eco1,power_mw,53.4674
+rxcfg-eco1,setup_slack_ns,0.056817
+rxcfg-eco1,synth_cells,19845
+rxcfg-eco1,timed_endpoints,45497
+rxcfg-eco1,wire_length_um,247072
 rxcfg_sc,bench_commit_cycles,265
 rxcfg_sc,bench_strobe_latency_cycles,8
 rxcfg_sc,cell_area_um2,7067.63
@@ -29,3 +45,17 @@ rxcfg_sc,setup_slack_ns,0.054393
 rxcfg_sc,synth_cells,40388
 rxcfg_sc,timed_endpoints,59382
 rxcfg_sc,wire_length_um,392137
+rxcfg_sc-eco1,bench_commit_cycles,265
+rxcfg_sc-eco1,bench_strobe_latency_cycles,8
+rxcfg_sc-eco1,cell_area_um2,7099.92
+rxcfg_sc-eco1,core_area_um2,20720.2
+rxcfg_sc-eco1,die_area_um2,21362.4
+rxcfg_sc-eco1,excepted_endpoints,0
+rxcfg_sc-eco1,exceptions,5
+rxcfg_sc-eco1,hold_slack_ns,0.016802
+rxcfg_sc-eco1,period_ns,0.952
+rxcfg_sc-eco1,power_mw,36.994
+rxcfg_sc-eco1,setup_slack_ns,0.034936
+rxcfg_sc-eco1,synth_cells,40375
+rxcfg_sc-eco1,timed_endpoints,59427
+rxcfg_sc-eco1,wire_length_um,401415
