@@ -42,3 +42,42 @@ gives lane 0's earliest clock leaves smaller buffers, again beside a clean
 
 Both times were taken with the machine shared, so an unshared run should be
 somewhat shorter. No step was dropped.
+
+CI 2: release 1.1
+-----------------
+
+For release 1.1 the script also applies ECO 1 to both routed levels, proves
+both ECO netlists against the patched RTL, and runs the patched RTL's bench,
+coverage and mutant draw at both levels. The release's bench and coverage
+still run at both levels, while its mutant draw gives way to the ECO's,
+since the patched RTL holds all of the locked RTL. ``bash .ci/run`` ran on a
+fresh clone of commit ``5bc6e67``, with an empty home and no build folder,
+while a clean ``make signoff`` ran beside it on the same machine. It passed
+22 of 22 steps in 1,941 s::
+
+  PASS eco_layout (117 s)
+  PASS eco_equivalence_top (14 s)
+  PASS eco_equivalence_sc (26 s)
+  PASS routed_sc (1303 s)
+  PASS routed_top (1274 s)
+  PASS function_sc (1664 s)
+  PASS function_top (1679 s)
+  PASS function_sc_eco1 (1721 s)
+  PASS function_top_eco1 (1938 s)
+  CI took 1941 s
+  22 passed, 0 failed
+
+=================== ============== ==============
+figure              commit fe89d96 commit 5bc6e67
+=================== ============== ==============
+steps passed        16 of 16       22 of 22
+wall time           1,744 s        1,941 s
+mutant draws        release RTL    patched RTL
+=================== ============== ==============
+
+The run took 32 minutes, two more than the aim of 30. The time is the mutant
+draw of the top's patched RTL (1,938 s at five cores), which starts with the
+first step and ends last. The layout chain, ECO 1 included, ends at about
+1,300 s, so the ECO stage adds nothing to the wall time. The machine was
+shared with a whole sign-off run for all of it, so an unshared run should be
+shorter; that was not measured.
