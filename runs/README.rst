@@ -50,4 +50,15 @@ make-signoff-2               both      make signoff,    +0.054    0         +0.0
                                        PASS
 netsim-2                     both      final netlists,  n/a       n/a       n/a       n/a        n/a      n/a          ``netsim_2.rst``
                                        netlist sims
+eco1-layout-1                rxcfg_sc  ECO 1, final,    +0.029    0         +0.017    0          0        7,197        ``eco1_layout_1.rst``
+                                       GDS and views
+eco1-layout-1                rxcfg     ECO 1, final,    +0.036    0         +0.018    0          0        4,505        ``eco1_layout_1.rst``
+                                       GDS
+signoff-eco1-sc-1            rxcfg_sc  sign-off, PASS   +0.035    0         +0.017    0          0        7,100        ``signoff_eco1.rst``
+signoff-eco1-top-1           rxcfg     sign-off, PASS   +0.057    0         +0.017    0          0        n/a          ``signoff_eco1.rst``
+signoff-base-1               both      make signoff-    +0.054    0         +0.017    0          0        n/a          ``make_signoff.rst``
+                                       base, PASS
+ci-2                         both      CI, 22 of 22     n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
+make-signoff-3               both      make signoff,    +0.035    0         +0.017    0          0        n/a          ``make_signoff.rst``
+                                       1.1, PASS
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

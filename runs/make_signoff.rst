@@ -74,3 +74,61 @@ The netlist simulations of this run are in run record Netlist simulations 2.
 Power and drop rest on the memories' typical-only views and are estimates.
 The partition's GDS was the same as in run 1, and the top's GDS was the same as
 that of the working build of ``fe89d96``.
+
+Run 3: release 1.1
+------------------
+
+For release 1.1, ``make signoff`` builds both levels as released, applies
+ECO 1 to both, runs the sign-off command on the ECO configurations
+(``rxcfg_sc_eco1`` and then ``rxcfg_eco1``), proves both ECO netlists against
+the patched RTL, and runs the scan, netlist, flat timing, targets and
+hand-off checks on the ECO netlists. Commit ``5bc6e67`` took 73 minutes 21
+seconds on a fresh clone with an empty build folder, with CI running beside
+it for the first 32 minutes, and every step passed::
+
+  PASS layout (312 s)
+  PASS eco_layout (109 s)
+  PASS signoff_rxcfg_sc_eco1 (1787 s)
+      SIGNOFF PASS rxcfg_sc-eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  PASS signoff_rxcfg_eco1 (1927 s)
+      SIGNOFF PASS rxcfg-eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  PASS eco_equivalence (17 s)
+      Verdict: EQUIVALENT (exit 0) ... (partition)
+      Verdict: EQUIVALENT (exit 0) ... (top)
+  PASS scan_sim (5 s)
+      scan_shift: PASS, 18 chains, 14029 flops, 1156 shift cycles
+  PASS netsim (112 s)
+      clamp_x: lane 0 streamed 45 slots (630 symbols, 10957 words) in 21337 cycles, partition off
+      clamp_x: 21384 cycles with the clamps holding unknown inputs, 0 with unknown clamp outputs
+      clamp_x: words checked per lane: 10957 397 442 482
+      bist: PASS after 2977 core cycles (and the planted fault: lane 2 BIST_RESULT 0x108)
+  PASS flat_timing (49 s)
+      func  slow  setup  34.9 ps (0 failing)  hold 43.1 ps;  fast  setup 280.8 ps  hold 9.3 ps
+  PASS targets (0 s)
+      check_targets: PASS, 8 of 8 met
+  PASS handoff (82 s)
+      handoff check: 23 of 23 views pass
+      clamp check: PASS
+  make signoff: PASS, every step passed
+
+``lock`` is not applicable in a clone that has no locked files beside it; CI
+and the working build compare them. The four GDS files (both levels as
+released and after ECO 1) equal those of the working build and of the CI
+clone byte for byte. The 14,029 scanned flip-flops are the release's 14,021
+and the eight new ones, six in the partition's chains and two in the top's.
+
+Release 1.0 on its own configurations
+-------------------------------------
+
+``make signoff-base`` ran in the working build (run ``signoff-base-1``), on
+release layouts whose GDS equals the clean build's, and every step passed in
+62 minutes::
+
+  PASS signoff_rxcfg_sc (1774 s)
+      SIGNOFF PASS rxcfg_sc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  PASS signoff_rxcfg (1813 s)
+      SIGNOFF PASS rxcfg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS scan_sim, netsim, flat_timing, targets
+  make signoff: PASS, every step passed
+
+It was not repeated on a fresh clone.

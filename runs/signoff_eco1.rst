@@ -54,10 +54,10 @@ its survivors are in the test plan.
 Worst paths
 -----------
 
-The tables come from ``make worst-paths`` on these runs' folders
-(``scripts/worst_paths.py build/signoff/rxcfg_sc-eco1 build/signoff/rxcfg-eco1
-build/eco1/flat``), and flat timing is that of the ECO netlists with their
-SPEF (``make flat-timing`` as ``make signoff`` runs it).
+The tables come from ``scripts/worst_paths.py`` (``make worst-paths``) on the
+sign-off and flat timing folders of the clean run ``make-signoff-3``, whose
+sign-off tables equal those of the runs above path for path. Flat timing is
+that of the ECO netlists with their SPEF, as ``make signoff`` runs it.
 
 Slack, launch (clock-to-output or input delay), data path and skew are in ps. Skew is the capture clock's latency less the launch clock's, with reconvergence pessimism removed. Logic, Buf and Inv count the cells between launch and capture.
 
@@ -139,41 +139,41 @@ Hold at FF in the other modes is no worse than in func: bist 17.2 ps, func_sc_of
 
 .. table:: flat: setup in func at slow
 
-   =============================================  ====================================================================  ========  =====  =====  ===  ===  ======  =====  =====  =========
-   Start                                          End                                                                   Group     Slack  Logic  Buf  Inv  Launch  Data   Skew   Port
-   =============================================  ====================================================================  ========  =====  =====  ===  ===  ======  =====  =====  =========
-   ``u_core_reset.u_sync.q$_DFF_P_``              ``grant_ready`` (out)                                                 clk_core  34.9   1      10   0    63.8    370.1  -73.2  out 380.0
-   ``u_sc/g_lane[1].u_lane.grant[24]$_DFFE_PP_``  ``u_sc/g_lane[1].u_lane.u_tb_pipe.u_symbol_plan.dmrs[11]$_DFF_P_/D``  clk_core  35.9   8      1    1    76.2    749.3  -9.2   none
-   ``u_lane0.bus_addr[7]$_DFFE_PP_``              ``u_lane0.u_regs.reg_rdata[6]$_SDFF_PP0_/D``                          clk_core  36.8   7      1    1    112.6   704.2  -28.4  none
-   ``u_sc/g_lane[0].u_lane.grant[25]$_DFFE_PP_``  ``u_sc/g_lane[0].u_lane.u_tb_pipe.u_symbol_plan.dmrs[12]$_DFF_P_/D``  clk_core  40.9   8      1    1    122.5   693.3  -25.9  none
-   ``u_sc/g_lane[0].u_lane.grant[28]$_DFFE_PP_``  ``u_sc/g_lane[0].u_lane.u_tb_pipe.u_symbol_plan.dmrs[11]$_DFF_P_/D``  clk_core  42.4   8      1    1    70.0    747.0  -35.8  none
-   =============================================  ====================================================================  ========  =====  =====  ===  ===  ======  =====  =====  =========
+   ============================================================================  =============================================================================  ========  =====  =====  ===  ===  ======  =====  =====  =========
+   Start                                                                         End                                                                            Group     Slack  Logic  Buf  Inv  Launch  Data   Skew   Port
+   ============================================================================  =============================================================================  ========  =====  =====  ===  ===  ======  =====  =====  =========
+   ``u_core_reset.u_sync.q$_DFF_P_``                                             ``grant_ready`` (out)                                                          clk_core  34.9   1      10   0    63.8    370.0  -73.3  out 380.0
+   ``u_lane0.grant[28]$_DFFE_PP_``                                               ``u_lane0.u_tb_pipe.u_symbol_plan.dmrs[12]$_DFF_P_/D``                         clk_core  36.1   7      1    2    70.3    732.0  -24.1  none
+   ``u_sc/g_lane[1].u_lane.grant[24]$_DFFE_PP_``                                 ``u_sc/g_lane[1].u_lane.u_tb_pipe.u_symbol_plan.dmrs[11]$_DFF_P_/D``           clk_core  36.4   8      1    1    76.2    749.7  -9.2   none
+   ``u_sc/g_lane[0].u_lane.grant[24]$_DFFE_PP_``                                 ``u_sc/g_lane[0].u_lane.u_tb_pipe.u_symbol_plan.dmrs[11]$_DFF_P_/D``           clk_core  41.3   8      1    1    61.5    755.7  -34.8  none
+   ``u_sc/g_lane[2].u_lane.u_ratematch.u_limit_divider.quotient[22]$_DFFE_PP_``  ``u_sc/g_lane[2].u_lane.u_ratematch.u_limit_divider.quotient[0]$_DFFE_PP_/D``  clk_core  48.8   19     0    1    130.4   714.3  -9.1   none
+   ============================================================================  =============================================================================  ========  =====  =====  ===  ===  ======  =====  =====  =========
 
 .. table:: flat: setup in bist at slow
 
-   =============================================  ====================================================================  ========  =====  =====  ===  ===  ======  =====  =====  =========
-   Start                                          End                                                                   Group     Slack  Logic  Buf  Inv  Launch  Data   Skew   Port
-   =============================================  ====================================================================  ========  =====  =====  ===  ===  ======  =====  =====  =========
-   ``u_core_reset.u_sync.q$_DFF_P_``              ``grant_ready`` (out)                                                 clk_core  34.9   1      10   0    63.8    370.1  -73.2  out 380.0
-   ``u_sc/g_lane[1].u_lane.grant[24]$_DFFE_PP_``  ``u_sc/g_lane[1].u_lane.u_tb_pipe.u_symbol_plan.dmrs[11]$_DFF_P_/D``  clk_core  35.9   8      1    1    76.2    749.3  -9.2   none
-   ``u_lane0.bus_addr[7]$_DFFE_PP_``              ``u_lane0.u_regs.reg_rdata[6]$_SDFF_PP0_/D``                          clk_core  36.8   7      1    1    112.6   704.2  -28.4  none
-   ``u_sc/g_lane[0].u_lane.grant[25]$_DFFE_PP_``  ``u_sc/g_lane[0].u_lane.u_tb_pipe.u_symbol_plan.dmrs[12]$_DFF_P_/D``  clk_core  40.9   8      1    1    122.5   693.3  -25.9  none
-   ``u_sc/g_lane[0].u_lane.grant[28]$_DFFE_PP_``  ``u_sc/g_lane[0].u_lane.u_tb_pipe.u_symbol_plan.dmrs[11]$_DFF_P_/D``  clk_core  42.4   8      1    1    70.0    747.0  -35.8  none
-   =============================================  ====================================================================  ========  =====  =====  ===  ===  ======  =====  =====  =========
+   ============================================================================  =============================================================================  ========  =====  =====  ===  ===  ======  =====  =====  =========
+   Start                                                                         End                                                                            Group     Slack  Logic  Buf  Inv  Launch  Data   Skew   Port
+   ============================================================================  =============================================================================  ========  =====  =====  ===  ===  ======  =====  =====  =========
+   ``u_core_reset.u_sync.q$_DFF_P_``                                             ``grant_ready`` (out)                                                          clk_core  34.9   1      10   0    63.8    370.0  -73.3  out 380.0
+   ``u_lane0.grant[28]$_DFFE_PP_``                                               ``u_lane0.u_tb_pipe.u_symbol_plan.dmrs[12]$_DFF_P_/D``                         clk_core  36.1   7      1    2    70.3    732.0  -24.1  none
+   ``u_sc/g_lane[1].u_lane.grant[24]$_DFFE_PP_``                                 ``u_sc/g_lane[1].u_lane.u_tb_pipe.u_symbol_plan.dmrs[11]$_DFF_P_/D``           clk_core  36.4   8      1    1    76.2    749.7  -9.2   none
+   ``u_sc/g_lane[0].u_lane.grant[24]$_DFFE_PP_``                                 ``u_sc/g_lane[0].u_lane.u_tb_pipe.u_symbol_plan.dmrs[11]$_DFF_P_/D``           clk_core  41.3   8      1    1    61.5    755.7  -34.8  none
+   ``u_sc/g_lane[2].u_lane.u_ratematch.u_limit_divider.quotient[22]$_DFFE_PP_``  ``u_sc/g_lane[2].u_lane.u_ratematch.u_limit_divider.quotient[0]$_DFFE_PP_/D``  clk_core  48.8   19     0    1    130.4   714.3  -9.1   none
+   ============================================================================  =============================================================================  ========  =====  =====  ===  ===  ======  =====  =====  =========
 
 .. table:: flat: hold in func at fast
 
    ================================================  ==============================================  ========  =====  =====  ===  ===  ======  ====  ====  ======
    Start                                             End                                             Group     Slack  Logic  Buf  Inv  Launch  Data  Skew  Port
    ================================================  ==============================================  ========  =====  =====  ===  ===  ======  ====  ====  ======
-   ``u_lane0.u_remap.u_count.middle_q[23]$_DFF_P_``  ``u_lane0.u_remap.u_count.total[7]$_DFF_P_/D``  clk_core  9.6    3      2    0    43.4    6.5   25.1  none
-   ``grant_data[46]`` (in)                           ``u_ingress.link_record[46]$_DFF_P_/D``         clk_core  14.6   0      4    0    0.0     68.0  37.6  in 0.0
-   ``grant_data[21]`` (in)                           ``u_ingress.link_record[21]$_DFF_P_/D``         clk_core  14.8   0      4    0    0.0     66.1  35.4  in 0.0
-   ``grant_data[33]`` (in)                           ``u_ingress.link_record[33]$_DFF_P_/D``         clk_core  15.4   0      4    0    0.0     69.2  37.8  in 0.0
-   ``grant_data[2]`` (in)                            ``u_ingress.link_record[2]$_DFF_P_/D``          clk_core  15.6   0      4    0    0.0     70.5  39.2  in 0.0
+   ``u_lane0.u_remap.u_count.middle_q[23]$_DFF_P_``  ``u_lane0.u_remap.u_count.total[7]$_DFF_P_/D``  clk_core  9.3    3      2    0    43.4    6.5   25.3  none
+   ``grant_data[46]`` (in)                           ``u_ingress.link_record[46]$_DFF_P_/D``         clk_core  15.2   0      4    0    0.0     67.9  37.0  in 0.0
+   ``grant_data[21]`` (in)                           ``u_ingress.link_record[21]$_DFF_P_/D``         clk_core  15.3   0      4    0    0.0     66.1  34.8  in 0.0
+   ``grant_data[33]`` (in)                           ``u_ingress.link_record[33]$_DFF_P_/D``         clk_core  15.9   0      4    0    0.0     69.1  37.2  in 0.0
+   ``grant_data[2]`` (in)                            ``u_ingress.link_record[2]$_DFF_P_/D``          clk_core  16.1   0      4    0    0.0     70.5  38.6  in 0.0
    ================================================  ==============================================  ========  =====  =====  ===  ===  ======  ====  ====  ======
 
-Hold at fast in the other modes is no worse than in func: bist 9.6 ps, func_sc_off 9.6 ps, scan_shift 14.6 ps.
+Hold at fast in the other modes is no worse than in func: bist 9.3 ps, func_sc_off 9.3 ps, scan_shift 15.2 ps.
 
 
 Partition
@@ -222,13 +222,19 @@ Flat setup is worst on ``u_core_reset.u_sync.q`` to the output
 south edge, 234 um from the west edge, and ten buffers carry it there, while
 flat timing takes the port budget against a partition register whose clock
 arrives early. The first remedy is to place the synchronizer by the grant
-ports. ECO 1's paths in lanes 1 and 0 (``grant`` to ``dmrs[11]`` and
-``dmrs[12]``, 35.9 to 42.4 ps) and lane 0's read-back bit (36.8 ps) follow.
+ports. ECO 1's paths follow: lane 0's ``grant[28]`` to ``dmrs[12]`` at the
+top (36.1 ps) and ``grant`` to ``dmrs[11]`` in lanes 1 and 0 of the partition
+(36.4 and 41.3 ps), each seven or eight gates of the copied cone after the grant
+register's tap buffer, then the partition's divider step (48.8 ps). For the
+ECO's paths the first thing to try is the same as in the partition: size the
+copied cells for their real fanout before placement, since they keep the
+sizes that synthesis gave them for a whole lane.
+
 Flat hold is worst on ``u_lane0.u_remap.u_count.middle_q[23]`` to
-``total[7]`` at 9.6 ps. As in release 1.0, the flat run gives three ``FAx1``
-outputs on it negative delays, which the FF library does not hold and which a
-run of the top alone does not give (63 ps of slack there), so we do not trust
-that figure. The next flat hold paths are the grant link's inputs (14.6 ps).
+``total[7]`` at 9.3 ps. As in release 1.0, the flat run gives three ``FAx1``
+outputs on it negative delays, which the FF library does not hold, so we do
+not trust that figure. For release 1.0 a run of the top alone gave the path
+63 ps of slack; that check was not repeated for release 1.1. The next flat hold paths are the grant link's inputs (15.2 ps).
 
 Not checked here
 ----------------

@@ -9,91 +9,107 @@ descrambler and the LDPC decoder on every symbol strobe. It is built in ASAP7
 for 1.05 GHz with 24 SRAM macros. Lanes 1 to 3 form a hardened partition on the
 switched rail VDD_SC, and the rest of the block stays on VDD_AO.
 
-![Routed top level: lane 0 in the west column, the partition drawn as its abstract in the middle, the east strip of clamps and output registers, and the south band](doc/images/rxcfg_routed.png)
+![Merged layout of release 1.1: lane 0's column in the west, the partition's three lanes with their cells and wires in the middle, the east strip and the south band; memories outlined](doc/images/rxcfg_merged.png)
 
 The regions and macros are easier to tell apart in [the region picture](doc/images/rxcfg_regions.png).
 
-**Release 1.0** is the commit that carries this README. Its design, constraints
-and flow are those of commit `fe89d96`, and later commits change documents and
-records only. The block is **signed off**: a clean
-`make signoff` of commit `fe89d96` (run `make-signoff-2`) gave SIGNOFF PASS at
-both levels, and the project's own scan, netlist, flat timing and targets checks
-passed. The pending list is empty.
+**Release 1.1** is release 1.0 with ECO 1, which moves the second DMRS symbol
+of pos1 with l0 = 3 from 11 to 12 when software sets the new lane setting
+`lte_crs_alt` (PDSCH bit 6), for carriers that share their spectrum with LTE
+(specification, symbol plan). The change was made as an ECO on the released
+layouts of both levels; the RTL of release 1.0 is locked, and the RTL, model
+and testbench changes are patches in `eco/` that make applies to a copy.
+Release 1.1 is **signed off at both levels**: a clean `make signoff` of commit
+`5bc6e67` (run `make-signoff-3`, 73 minutes) gave SIGNOFF PASS on the ECO
+configurations of the partition and the top, and every project check on the
+ECO netlists passed. Its design, constraints and flow are those of `5bc6e67`;
+later commits change documents and records only. The pending list is empty.
+
+Release 1.0 (commit `9b7e20e`, design of `fe89d96`) still builds from the same
+sources (the clean build of `make-signoff-3` gave the same GDS of both levels,
+byte for byte, as the working build), and `make signoff-base` signs it off on its own
+configurations (run `signoff-base-1`, in the working build: SIGNOFF PASS at
+both levels, and every project check passed).
 
 ## Targets and results
 
-Figures come from run `make-signoff-2`: `make signoff` on a fresh clone of
-commit `fe89d96`, which rebuilt both levels from the sources to GDS and ran the
-sign-off command on the partition and then on the top, and the project's own
-checks on the final netlists (records in `runs/`). The memories have typical
-timing views only, so figures that rest on them (power, drop, paths through a
-memory) are estimates.
+Figures come from run `make-signoff-3`, `make signoff` on a fresh clone of
+commit `5bc6e67`, which built both levels as released, applied ECO 1 to
+both, ran the sign-off command on the ECO configurations of the partition and
+then of the top, and the project's own checks on the ECO netlists (records
+in `runs/`). The memories have typical timing views only, so figures that rest
+on them (power, drop, paths through a memory) are estimates.
 
-| target (requirements) | measured | run |
+| target (requirements) | measured on release 1.1 | run |
 |---|---|---|
-| `clk_core` 1.05 GHz at SS, 0.63 V, 100 C | setup slack +0.057 ns top, +0.054 ns partition; every mode and corner met | sign-off `rxcfg`, `rxcfg_sc` |
-| `clk_cfg` 400 MHz, asynchronous; scan shift 100 MHz | met in every mode; crossings pass with their listed schemes | sign-off `rxcfg` |
+| `clk_core` 1.05 GHz at SS, 0.63 V, 100 C | setup slack +0.057 ns top, +0.035 ns partition; every mode and corner met | sign-off `rxcfg-eco1`, `rxcfg_sc-eco1` |
+| `clk_cfg` 400 MHz, asynchronous; scan shift 100 MHz | met in every mode; crossings pass with their listed schemes | sign-off `rxcfg-eco1` |
 | Uncertainty 30 ps / 75 ps setup, 8 ps hold | in every SDC; `sdc` check passes | sign-off, both levels |
-| Modes `func`, `func_sc_off`, `scan_shift`, `bist` | all four timed at SS, TT, FF; hold slack +0.017 ns worst at both levels | sign-off, both levels |
+| Modes `func`, `func_sc_off`, `scan_shift`, `bist` | all four timed at SS, TT, FF; hold slack +0.017 ns worst at both levels; flat timing across both levels +34.9 ps setup, +9.3 ps hold | sign-off, both levels; `make flat-timing` |
 | Port budgets 380 / 430 / 475 ps, 1.25 ns | as given, from the mean clock arrival; port skew 10 ps top, 10 ps partition | sign-off, both levels |
 | Strobe to first east word at most 8 cycles, equal for every lane | 8 cycles on every bus of every lane | testbench `workload` |
 | Full-band commit within 412 cycles (W = 16) | 265 cycles | testbench `workload` |
-| SLVT at most 25% of cells | 5.9% partition, 4.0% top | `make targets-check` |
-| 2:1 outline, long side east-west, 62% starting utilization | 266.98 x 133.38 um (2.002), fixed at RTL freeze, when it gave 62.0% | sign-off goals `die_aspect_ratio` and `die_area_um2` |
-| Register port and test pins south; grant and strobe west; buses east | held by the floorplan check | `make layout-check` |
-| Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 | sign-off `routing` |
-| Static IR at most 3% per rail at 1.25 times peak (top 1.9%, partition 0.5%) | VDD_AO 0.93%; VDD_SC 0.89% top + 0.13% partition; VSS 0.95% + 0.12%; at 1.25 times: 1.16%, 1.27%, 1.35% (estimates) | sign-off, both levels; records `ir-2`, `make-signoff-2` |
-| Bumps at 50 um, each VDD bump on the rail beneath it | 18 sites: 6 VDD_SC, 4 VDD_AO, 8 VSS | floorplan document |
-| No unknown through the clamps for 20,000 cycles of lane 0 with VDD_SC unknown; lanes 1 to 3 restart clean | 21,337 cycles of lane 0 streaming with the partition off, 0 cycles with an unknown clamp output; lanes 1 to 3 then streamed words that matched the model (run `netsim-2`) | `make netsim` in `make signoff` |
-| March BIST passing on all 24 macros | passes on all 24 macros of the final netlists, and sets exactly the planted fault's bit (run `netsim-2`) | `make netsim` in `make signoff` |
-| About 80,000 instances | 60,241 synthesized cells in both levels; about 81,750 placed instances with scan, clock trees, repair and the 24 macros (48,176 partition, 33,577 top) | sign-off `size` and `placement` |
+| SLVT at most 25% of cells | 5.9% partition, 4.0% top | `make signoff`, targets step |
+| 2:1 outline, long side east-west, 62% starting utilization | 266.98 x 133.38 um (2.002), unchanged since RTL freeze | sign-off goals `die_aspect_ratio` and `die_area_um2` |
+| Register port and test pins south; grant and strobe west; buses east | pins, pin order and outline held to release 1.0 by the frozen table | sign-off `frozen` |
+| Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7; M8 and M9 held to release 1.0 | sign-off `routing`, `frozen` |
+| Static IR at most 3% per rail at 1.25 times peak (top 1.9%, partition 0.5%) | VDD_AO 0.93%; VDD_SC 0.89% top + 0.13% partition; VSS 0.96% + 0.12%; at 1.25 times: 1.16%, 1.28%, 1.35% (estimates) | sign-off, both levels; record `signoff-eco1` |
+| No unknown through the clamps for 20,000 cycles of lane 0 with VDD_SC unknown; lanes 1 to 3 restart clean | 21,337 cycles of lane 0 streaming with the partition off (8,982 registers and 18 macros unknown), 0 cycles with an unknown clamp output; lanes 1 to 3 then streamed words that matched the model | `make netsim` in `make signoff` |
+| March BIST passing on all 24 macros | passes on all 24 macros of the ECO netlists, and sets exactly the planted fault's bit | `make netsim` in `make signoff` |
+| About 80,000 instances | 60,220 synthesized cells in both levels; about 82,200 placed instances (48,527 partition, 33,693 top) | sign-off `size` and `placement` |
 
 The project's own register skew bound of 20 ps, from the floorplan document, is
-met at both levels: the top's registers spread over 18 ps at the slow and the
-fast corner, and the partition's over 13 ps and 15 ps (`make targets-check`).
+met at both levels of release 1.1: 18 ps and 17 ps at the top's slow and fast
+corners, 13 ps and 15 ps in the partition, and the partition's registers 7 ps
+and 15 ps after the top's.
 
+ECO 1's own targets stand as goals in the ECO configurations, with bounds from
+the patch: 367 cells added, 19 removed and 647 nets drawn again in the
+partition, 121, 6 and 242 at the top. No cell of release 1.0 moved or changed
+size (sign-off `frozen`).
 
 ## What is closed and what is open
 
-RTL freeze was declared at commit `b71ace4`. The only later RTL change is
-`df69e3c`, which streams TB header words 0 to 3 from the header macro on the
-LDPC bus, as the design review asked (finding P1). The outline has been fixed
-since the freeze.
-
 Closed:
 
-- Both levels, from a clean checkout to GDS with their ECO stages, give
-  SIGNOFF PASS in one `make signoff` run (`make-signoff-2`), with zero router
-  violations, the flow's DRC deck clean, LVS by tracing and the final
-  netlists proved equal to the RTL. Each clean build gave the same GDS, byte
-  for byte, as the working build of its commit.
-- The project's own checks in that run: the scan shift simulation through all
-  18 chains, the reset, clamp and BIST simulations of the final netlists with
-  the planted fault, flat timing across both levels in every mode and corner,
-  and the targets check (SLVT share, register skew and the partition's clock
-  arrival at the top).
-- `make handoff` wrote every view for chip integration in the clean build of
-  `make-signoff-2`, and `make handoff-check` read all 23 back, while four
-  damaged views failed (integration notes in `doc/integration.rst`). The clamp
-  check held the power intent to that final top netlist, and failed on every
-  bad netlist.
-- CI passes 16 of 16 steps in 29 minutes on a fresh clone (run `ci-1`).
-- The findings of the review of the first full pass are closed in the design
-  review document.
+- Release 1.1 from a clean checkout: both levels built as released, ECO 1
+  applied to both, SIGNOFF PASS on both ECO configurations in one `make
+  signoff` run (`make-signoff-3`), with the frozen tables held against the
+  released databases, zero router violations, the DRC deck clean, LVS by
+  tracing and each ECO netlist proved equal to the patched RTL.
+- The project's own checks on the ECO netlists in that run: the scan shift
+  simulation through all 18 chains (the eight new flip-flops stitched into
+  chains of their own domains), the reset, clamp and BIST simulations with the
+  planted fault, flat timing in every mode and corner, the targets check, the
+  hand-off views read back (23 of 23) and the clamp check.
+- The ECO 1 tests of the patched testbench pass at both levels and fail on the
+  release RTL; the release's twelve runs pass unchanged on the patched RTL,
+  and the patched model gives the release's vector sets byte for byte.
+- The findings of the review of ECO 1, and of the review of release 1.0 (the
+  worst paths in record `signoff-eco1`, the merged picture above), are
+  closed.
+- CI adds ECO 1 at both levels, its equivalence and the patched RTL's bench
+  with mutants; it passes 22 of 22 steps in 32 minutes on a fresh clone, on a
+  machine shared with a whole sign-off run (run `ci-2`).
 
 Open, and accepted for this release:
 
-- Mutants that the partition's and the top's draws leave alive, and branches
-  left uncovered, are listed with their causes in the test plan
-  ([tb/README.rst](tb/README.rst)). Each changes nothing that the interface
-  defines at the top's ports in functional mode, or acts only in scan mode.
-  The one that did (the lane register port's `reg_valid`) now has a test, and
-  the partition's draw caught it in `make-signoff-2`. No bench of the
-  partition's own, driven at its ports, was written. It could reach the streamer's strobe-spacing survivor,
-  which the top's strobe filter keeps from its ports.
+- Mutants that the draws leave alive, and branches left uncovered, are listed
+  with their causes in the test plan ([tb/README.rst](tb/README.rst)). The
+  one that ECO 1's edit of the symbol plan adds (a bit of the PTRS reference
+  of symbol 3) is argued equivalent there; its proof timed out. No bench of
+  the partition's own, driven at its ports, was written, so the streamer's
+  strobe-spacing survivor stays out of reach.
+- The write of `lte_crs_alt` across a grant's acceptance is tested on lane 0
+  only, and no test queues grants behind a full bank while the bit is
+  written. The ports cannot show the cycle in which a write lands, so that
+  test shows the bit entering the snapshot in the same cycle as another
+  setting, not the cycle itself.
+- The partition's worst setup path is now ECO 1's read-back path from the
+  reset input, +0.035 ns against the release's +0.054 ns (record
+  `signoff-eco1` gives the cause and the first remedy).
 - Power and drop figures rest on the memories' typical-only views and the
   specification's memory power, and are estimates.
-
 
 ## Building
 
@@ -118,9 +134,14 @@ them.
 | `make netsim NETLIST_TOP=... NETLIST_SC=...` | reset, clamp and BIST simulations of netlists |
 | `make scan-sim`, `make flat-timing` | scan shift through every chain, timing across both levels |
 | `make targets-check` | SLVT share, starting utilization, register skew and the partition's clock arrival of the final layouts against their targets |
-| `make signoff` | both levels to GDS, the sign-off of each, then the scan, netlist, flat timing and targets runs on the final netlists, with a summary in `build/signoff_summary.txt`; it passes only on SIGNOFF PASS at both levels |
+| `make eco-src eco-vectors` | the patched RTL, model and testbench in `build/eco1/src/`, and the patched model's vectors |
+| `make eco-synth eco-sc eco-views-sc eco-top eco-gds` | ECO 1 on the released databases of both levels, to GDS and views (see `tools/README.rst`) |
+| `make eco-equiv`, `make eco-handoff eco-handoff-check eco-clamp-check` | the ECO netlists against the patched RTL; release 1.1's hand-off views, read back |
+| `make signoff` | release 1.1: both levels to GDS as released, ECO 1 on both, sign-off of the ECO configurations, then equivalence, scan, netlist, flat timing, targets and hand-off checks on the ECO netlists, with a summary in `build/signoff_summary.txt`; it passes only on SIGNOFF PASS at both levels |
+| `make signoff-base` | release 1.0's own configurations and checks on the released layouts (`build/signoff_base_summary.txt`) |
+| `make worst-paths`, `make image-merged` | the worst-path tables of the run records; the merged picture |
 | `make handoff`, `make handoff-check`, `make clamp-check` | views of both levels for chip integration in `build/handoff/`, each read back; the power intent held to the final top netlist |
-| `signoff run signoff/rxcfg_sc.toml`, then `signoff/rxcfg.toml` | sign-off, the partition first |
+| `signoff run signoff/rxcfg_sc_eco1.toml`, then `signoff/rxcfg_eco1.toml` | sign-off of release 1.1, the partition first (`rxcfg_sc.toml` and `rxcfg.toml` for release 1.0) |
 | `bash .ci/run` | what CI runs on every change |
 
 Outputs go to `build/`, which may be a link to a scratch disk and may outlive
@@ -134,7 +155,8 @@ still redoes its stages once.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module a file |
+| `rtl/` | SystemVerilog of both levels as released (locked), one module a file |
+| `eco/` | ECO 1: patches of the RTL, model and testbench, the registers it touches, the patched design descriptions |
 | `tb/` | the top-level testbench, its test plan and the macro models |
 | `model/` | the reference model, its tests and the vector generator |
 | `tests/` | vectors, figures typed in from the standards, netlist benches |
