@@ -79,6 +79,29 @@ scan-sim-selftest: $(SCAN_MODELS) $(MACRO_MODELS) $(SCAN_SOURCES)
 		&& test "$$(grep -c '^chain 1[0-7]:' $(SCAN_SIM_DIR)/selftest_gated/run.log)" = 8
 	@echo "selftest_gated: failed as expected"
 
+# Bad input of a gated partition: the test enable of every clock gate that
+# synthesis put in tied low, while the gates' own enables are left to the
+# logic. The partition's registers are unknown when the shift starts, so the
+# gated flops take unknown clocks and chains 0 to 9 must fail, while chains
+# 10 to 17 must pass. A partition netlist without clock gates fails here, as
+# there is nothing to tie.
+SCAN_SHUT_SC := $(SCAN_SIM_DIR)/tampered/rxcfg_sc_gates_shut.v
+
+.PHONY: scan-sim-selftest-gates
+scan-sim-selftest-gates: $(SCAN_MODELS) $(MACRO_MODELS) $(SCAN_SOURCES)
+	@mkdir -p $(SCAN_SIM_DIR)/tampered
+	awk '$$1 ~ /^ICG[A-Za-z0-9]*_ASAP7_75t_/ { inside = 1; gates++ } \
+		inside && sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)") { tied++ } \
+		inside && /\);/ { inside = 0 } \
+		{ print } \
+		END { print "$(SCAN_NETLIST_SC): " gates + 0 " clock gates, " tied + 0 " tied low" > "/dev/stderr"; \
+			exit gates == 0 || tied != gates }' $(SCAN_NETLIST_SC) > $(SCAN_SHUT_SC)
+	$(call scan_run,selftest_gates,$(SCAN_NETLIST_TOP),$(SCAN_SHUT_SC))
+	@test "$$(cat $(SCAN_SIM_DIR)/selftest_gates/status)" != 0 \
+		&& test "$$(grep -c -E '^ERROR chain [0-9] ' $(SCAN_SIM_DIR)/selftest_gates/run.log)" = 10 \
+		&& test "$$(grep -c '^chain 1[0-7]:' $(SCAN_SIM_DIR)/selftest_gates/run.log)" = 8
+	@echo "selftest_gates: failed as expected"
+
 # Flat timing
 # Until the layout is finished the rules read the placed netlists, with wire
 # parasitics estimated from each level's placed DEF. For the final netlists set

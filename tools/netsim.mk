@@ -48,19 +48,23 @@ $(filter-out %/physical_cells.v,$(filter $(NETSIM_DIR)/%,$(NETSIM_MODELS))) &: $
 # The netlists are no prerequisites, so that a layout netlist is never rebuilt
 # from here, and what is read from them is written again at every run.
 #
-# Register and macro instances of the partition, which the clamp bench sets
-# unknown at power-down
+# Register, clock gate and macro instances of the partition, which the clamp
+# bench sets unknown at power-down. A clock gate holds its enable in a latch,
+# which loses its value with the rail like a flip-flop.
 define partition_state
 	awk 'BEGIN { print "// Written from $(1) by tools/netsim.mk"; \
 			print "task automatic lose_partition_state(logic level);" } \
 		$$3 ~ /^\(/ && $$1 ~ /^(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_/ { \
 			registers++; print "  `PARTITION." $$2 " .notifier = level;" } \
+		$$3 ~ /^\(/ && $$1 ~ /^ICG[A-Za-z0-9]*_ASAP7_75t_/ { \
+			gates++; print "  `PARTITION." $$2 " .notifier = level;" } \
 		$$3 ~ /^\(/ && $$1 ~ /^fakeram_/ { \
 			macros++; print "  `PARTITION." $$2 " .rd_out = \047x;"; \
 			print "  for (int i = 0; i < $$size(`PARTITION." $$2 " .mem); i++)"; \
 			print "    `PARTITION." $$2 " .mem[i] = \047x;" } \
 		END { print "endtask"; \
 			print "localparam int PARTITION_REGISTERS = " registers + 0 ";"; \
+			print "localparam int PARTITION_CLOCK_GATES = " gates + 0 ";"; \
 			print "localparam int PARTITION_MACROS = " macros + 0 ";" }' $(1) > $(2)
 endef
 

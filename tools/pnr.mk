@@ -52,7 +52,12 @@ export SC_CHAINS := 10
 export AO_CHAINS := 8
 export MACRO_POWER_W := fakeram_256x64 1.4e-3 fakeram_32x46 0.5e-3
 
-FLOW_LIBRARY := $(wildcard flow/common/*.tcl)
+# Release 1.2 runs its own stage scripts from FLOW_DIR where it has them,
+# and the release's scripts elsewhere; its shared procedures lie in
+# FLOW_DIR/common. The releases before it leave FLOW_DIR at flow.
+FLOW_DIR ?= flow
+stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(1)/$(2).tcl) flow/$(1)/$(2).tcl)
+FLOW_LIBRARY := $(wildcard flow/common/*.tcl $(if $(filter-out flow,$(FLOW_DIR)),$(FLOW_DIR)/common/*.tcl))
 
 # Content stamps of the stages
 # Every stage reads the settings below, its level's constraints, its own
@@ -64,7 +69,7 @@ $(PARTITION)_SDC_FILES = $($(PARTITION)_SDC) $(SC_SDC_FILES)
 $(TOP)_SDC_FILES = $($(TOP)_SDC) $(TOP_SDC_FILES)
 
 # stage_stamp LEVEL, STAGE[, MORE FILES]
-stage_stamp = $(call stamp,$(1).$(2),flow/$(1)/$(2).tcl $(FLOW_LIBRARY) $($(1)_SDC_FILES) $(3), \
+stage_stamp = $(call stamp,$(1).$(2),$(call stage_script,$(1),$(2)) $(FLOW_LIBRARY) $($(1)_SDC_FILES) $(3), \
   $(LAYOUT_SETTINGS) sdc=$($(1)_SDC) libs=$($(1)_LIBS) ir=$($(1)_IR_LIMIT_PCT) \
   corners=$(if $(filter $(2),$($(1)_CORNER_STAGES)),$($(1)_CORNERS)) eco=$(ECO_EDITS))
 
@@ -75,7 +80,7 @@ define pnr_stage
 	  ADDITIONAL_LEFS="$($(1)_LEFS)" ADDITIONAL_LIBS="$($(1)_LIBS)" $(if $(3),LOAD_STAGE=$(3)) \
 	  PARTITION_NETLIST=$(PARTITION_NETLIST) ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_CORNER=ss \
 	  IR_LIMIT_PCT=$($(1)_IR_LIMIT_PCT) CORNERS="$(if $(filter $(2),$($(1)_CORNER_STAGES)),$($(1)_CORNERS))" $(STAGE_ENV) \
-	  $(PNR) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 \
+	  $(PNR) -exit $(call stage_script,$(1),$(2)) > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; }
 	@grep -h '^Result' $(BUILD)/$(1)/$(2)/$(2).log || true
 endef
@@ -190,7 +195,7 @@ $(ABSTRACT_DIR)/$(PARTITION)_%.lib: $(FINAL_SC).odb $(ABSTRACT_DIR)/$(PARTITION)
 	RESULTS_DIR=$(BUILD)/$(PARTITION) DESIGN_NAME=$(PARTITION) SDC_FILE=$(ABSTRACT_DIR)/$(PARTITION).sdc \
 	  ADDITIONAL_LEFS="$(MACRO_LEFS)" ADDITIONAL_LIBS="$(MACRO_LIBS)" LOAD_STAGE=final \
 	  ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_CORNER=$* CORNERS=$(VIEW_CORNER_$*) CLOCK_TREE_BUILT=1 \
-	  $(PNR) -exit flow/$(PARTITION)/views.tcl > $(ABSTRACT_DIR)/views_$*.log 2>&1 \
+	  $(PNR) -exit $(call stage_script,$(PARTITION),views) > $(ABSTRACT_DIR)/views_$*.log 2>&1 \
 	  || { tail -30 $(ABSTRACT_DIR)/views_$*.log; exit 1; }
 
 $(ABSTRACT_DIR)/$(PARTITION).lef: $(ABSTRACT_DIR)/$(PARTITION)_ss.lib ;

@@ -27,11 +27,12 @@ $(BUILD)/$(TOP)/route/route.odb: $(BUILD)/$(TOP)/clock/clock.odb $$(call stage_s
 	$(call pnr_stage,$(TOP),route,clock)
 
 # The ECO's repair uses laypnr's own commands, so it is a hook of this folder
-TOP_ECO_REPAIR := tools/top_eco_repair.tcl
+TOP_ECO_REPAIR ?= tools/top_eco_repair.tcl
+TOP_ECO_REPAIR_FILES ?= $(TOP_ECO_REPAIR)
 
 $(BUILD)/$(TOP)/eco/eco.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) ECO_REPAIR_TCL=$(TOP_ECO_REPAIR)
 $(BUILD)/$(TOP)/eco/eco.odb: $(BUILD)/$(TOP)/route/route.odb \
-    $$(call stage_stamp,$(TOP),eco,flow/$(TOP)/partition.tcl $(TOP_ECO_REPAIR) $(ECO_EDITS))
+    $$(call stage_stamp,$(TOP),eco,flow/$(TOP)/partition.tcl $(TOP_ECO_REPAIR_FILES) $(ECO_EDITS))
 	$(call pnr_stage,$(TOP),eco,route)
 
 $(FINAL_TOP).odb: private STAGE_ENV = CLOCK_TREE_BUILT=1
@@ -59,6 +60,30 @@ layout-check-top-bad: $(BUILD)/$(TOP)/place/place.def
 	  -e '/- grant_data\[0\] + NET/,/PLACED/s/PLACED ( [0-9]* \([0-9]*\) )/PLACED ( 9999999 \1 )/' \
 	  $< > $(BUILD)/layout-check/bad_top.def
 	! python3 scripts/check_floorplan.py $(BUILD)/layout-check/bad_top.def --level $(TOP) $(CHECK_LEFS)
+
+# The check must name both clocks of a chain that crosses from clk_cfg to
+# clk_core. The first u_bridge.u_cfg flop (chain 10) and the first
+# u_ingress.tail flop, which is gated in release 1.2, trade their SI and QN
+# nets. Both chains still run from end to end, so the two clock faults must
+# be the only ones.
+.PHONY: layout-check-clocks-bad
+layout-check-clocks-bad: $(BUILD)/$(TOP)/place/place.def
+	@mkdir -p $(BUILD)/layout-check
+	awk '/^COMPONENTS/ { components = 1 } /^END COMPONENTS/ { components = 0 } \
+		components && $$1 == "-" && $$3 ~ /^SDFH/ && cfg == "" && index($$2, "u_bridge.u_cfg.") == 1 { cfg = $$2 } \
+		components && $$1 == "-" && $$3 ~ /^SDFH/ && core == "" && index($$2, "u_ingress.tail") == 1 { core = $$2 } \
+		/^NETS/ { nets = 1 } /^END NETS/ { nets = 0 } \
+		nets { for (i = 2; i < NF; i++) if ($$(i + 1) == "SI" || $$(i + 1) == "QN") { \
+			if ($$i == cfg) { $$i = core; swapped++ } else if ($$i == core) { $$i = cfg; swapped++ } } } \
+		{ print } \
+		END { print "swapped " cfg " and " core > "/dev/stderr"; exit swapped != 4 }' $< > $(BUILD)/layout-check/bad_clocks.def
+	! python3 scripts/check_floorplan.py $(BUILD)/layout-check/bad_clocks.def --level $(TOP) $(CHECK_LEFS) \
+	  > $(BUILD)/layout-check/bad_clocks.txt
+	@grep -v '^note' $(BUILD)/layout-check/bad_clocks.txt
+	grep -q '^FAIL: chain 10 mixes clocks clk_cfg ([0-9]* flops) and clk_core (1 flop)$$' $(BUILD)/layout-check/bad_clocks.txt
+	grep -q '^FAIL: chain 1[1-7] mixes clocks clk_cfg (1 flop) and clk_core ([0-9]* flops)$$' $(BUILD)/layout-check/bad_clocks.txt
+	grep -q '^rxcfg: FAIL (2 faults)$$' $(BUILD)/layout-check/bad_clocks.txt
+	@echo "layout-check-clocks-bad: the mixed chains failed as expected"
 
 # The placed and the routed top, small enough for the documents
 TOP_IMAGES := doc/images/$(TOP)_placed.png doc/images/$(TOP)_routed.png

@@ -6,6 +6,16 @@ EQCHECK ?= eqcheck
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= medium
 
+# The synthesis script and its own options. Release 1.2 takes
+# tools/synth_gated.tcl, which adds clock gating to the release's script, and
+# its options; both are empty for the releases before it. SYNTH_SCRIPTS are
+# the files whose content the synthesis stamps hold, and EQUIV_HINTS the
+# folder of the synthesis run that the equivalence jobs take as hints.
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_SCRIPTS ?= tools/synth.tcl
+SYNTH_OPTIONS ?=
+EQUIV_HINTS ?= stages
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -31,7 +41,7 @@ SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 # synth/ unless given.
 define synthesize
 	@mkdir -p $(or $(5),$(BUILD)/$(1)/synth)
-	$(GATESYN) tools/synth.tcl -top $(1) -out $(or $(5),$(BUILD)/$(1)/synth) -sdc $(2) \
+	$(GATESYN) $(SYNTH_SCRIPT) $(SYNTH_OPTIONS) -top $(1) -out $(or $(5),$(BUILD)/$(1)/synth) -sdc $(2) \
 		-files "$(3)" -blackbox "$(4)" -libs "$(SYNTH_LIBS)" -macro_libs "$(MACRO_LIBS)" \
 		-lefs "$(SYNTH_LEFS)" -rc $(ASAP7)/setRC.tcl -threads $(SYNTH_THREADS) -effort $(SYNTH_EFFORT) \
 		> $(or $(5),$(BUILD)/$(1)/synth)/synth.log 2>&1 \
@@ -43,14 +53,14 @@ define synthesize
 endef
 
 # The netlist is the same at any thread count, so the stamps leave it out
-SYNTH_SETTINGS = $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_EFFORT)
+SYNTH_SETTINGS = $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_EFFORT)$(if $(SYNTH_OPTIONS), $(SYNTH_OPTIONS))
 
 $(BUILD)/rxcfg_sc/synth/synth.v: $(MACRO_LIBS) \
-    $$(call stamp,rxcfg_sc.synth,tools/synth.tcl $(SC_RTL) $(SC_SDC_FILES),$$(SYNTH_SETTINGS))
+    $$(call stamp,rxcfg_sc.synth,$(SYNTH_SCRIPTS) $(SC_RTL) $(SC_SDC_FILES),$$(SYNTH_SETTINGS))
 	$(call synthesize,rxcfg_sc,constraints/rxcfg_sc_func.sdc,$(SC_RTL),)
 
 $(BUILD)/rxcfg/synth/synth.v: $(MACRO_LIBS) \
-    $$(call stamp,rxcfg.synth,tools/synth.tcl $(TOP_RTL) $(TOP_SDC_FILES),$$(SYNTH_SETTINGS))
+    $$(call stamp,rxcfg.synth,$(SYNTH_SCRIPTS) $(TOP_RTL) $(TOP_SDC_FILES),$$(SYNTH_SETTINGS))
 	$(call synthesize,rxcfg,constraints/rxcfg_func.sdc,$(TOP_RTL),rxcfg_sc)
 
 # Simulation of the testbench on the RTL, one run: make sim RUN='+test=basic'
@@ -74,7 +84,7 @@ define equivalence
 		-o $(BUILD)/$(1)/equiv/in/ref.v $(2) > $(BUILD)/$(1)/equiv/ref.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
 	cp $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/equiv/in/net.v
-	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv/in/stages
+	cp -r $(BUILD)/$(1)/synth/$(EQUIV_HINTS) $(BUILD)/$(1)/equiv/in/stages
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -144,7 +154,7 @@ define final_equivalence
 	@if grep -q '^ *output.* scan_out;' $(BUILD)/$(1)/$(3)/in/net.v \
 		|| sed -n '/^module/,/);/p' $(BUILD)/$(1)/$(3)/in/net.v | grep -qw scan_out; then \
 		echo "$(1): scan_out is still a port of $(BUILD)/$(1)/$(3)/in/net.v"; exit 1; fi
-	cp -r $(or $($(1)_SYNTH_DIR),$(BUILD)/$(1)/synth)/stages $(BUILD)/$(1)/$(3)/in/stages
+	cp -r $(or $($(1)_SYNTH_DIR),$(BUILD)/$(1)/synth)/$(EQUIV_HINTS) $(BUILD)/$(1)/$(3)/in/stages
 
 	printf '%s\n' \
 		"input_paths:" \
