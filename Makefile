@@ -105,9 +105,13 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/handoff.mk
 include tools/eco1.mk
+include tools/lp.mk
 
 # Netlist simulations that sign-off does not run: reset, clamps and BIST
 include tools/netsim.mk
+
+# Power split of the sign-off runs, and the enables' activity on the workload
+include tools/power.mk
 
 # Scan shift simulation and flat timing across the hierarchy
 include tools/dft_sta.mk
@@ -160,13 +164,19 @@ image-merged:
 	  --lef $(MACRO_LEFS) --partition $(PARTITION) --width 900 --oversize 6 --out $(BUILD)/$(TOP)/images/merged.png
 	convert $(BUILD)/$(TOP)/images/merged.png -resize 900x -colors 64 PNG8:$(MERGED_IMAGE)
 
-# Whole sign-off from the sources. signoff: release 1.1, that is both levels
-# to GDS as released, ECO 1 on both, sign-off of the ECO configurations and the
-# project's own checks on the ECO netlists. signoff-base: release 1.0's own
+# Whole sign-off from the sources. signoff: release 1.2, that is release
+# 1.1's layouts of both levels (release 1.0 to GDS, ECO 1 on both) held to the
+# GDS of run make-signoff-3, then release 1.2 at both levels, sign-off of its
+# configurations and the project's own checks on its netlists. signoff-1.1:
+# release 1.1's sign-off as before. signoff-base: release 1.0's own
 # configurations and checks on the released layouts. Figures go to
-# build/signoff_summary.txt and build/signoff_base_summary.txt.
-.PHONY: signoff-base
+# build/signoff_summary.txt, build/signoff_1.1_summary.txt and
+# build/signoff_base_summary.txt.
+.PHONY: signoff-base signoff-1.1
 signoff:
+	BUILD=$(BUILD) MAKE="$(MAKE)" PYTHON=$(PYTHON) bash scripts/signoff_all.sh lp
+
+signoff-1.1:
 	BUILD=$(BUILD) MAKE="$(MAKE)" PYTHON=$(PYTHON) bash scripts/signoff_all.sh eco1
 
 signoff-base:

@@ -6,6 +6,7 @@ import glob
 import os
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 LEVELS = {
@@ -35,6 +36,8 @@ SCAN_ENABLE_FANOUT = 64
 DIE_TOLERANCE = 0.001
 LANE_WIDTHS = {"dmap": 128, "dscr": 48, "ldpc": 64}
 PIN_SLACK = 2.5
+CLOCK_PASSING = re.compile(r"(BUF|INV|HB|CKINV)")
+CLOCK_GATE = re.compile(r"ICG")
 
 
 def glob_to_re(pattern):
@@ -244,6 +247,42 @@ def check_utilization(design, sizes, level, faults, notes):
         faults.append(f"utilization {utilization:.3f} over {MAX_UTILIZATION}")
 
 
+def clock_roots(nets, components, pin_of):
+    """Root of each flop's clock: the port behind its CLK net, traced back through
+    buffers, inverters and clock gates (GCLK to CLK). A net with any other driver
+    is its own root."""
+    roots = {}
+
+    def upstream(net):
+        connections = nets.get(net, [])
+        for instance, pin in connections:
+            master = components.get(instance, ("",))[0]
+            if pin == "Y" and CLOCK_PASSING.match(master):
+                return pin_of.get((instance, "A")), None
+            if pin == "GCLK" and CLOCK_GATE.match(master):
+                return pin_of.get((instance, "CLK")), None
+        ports = [pin for instance, pin in connections if instance == "PIN"]
+        return None, ports[0] if ports else net
+
+    def root(net):
+        path, found = [], None
+        while found is None:
+            if net in roots:
+                found = roots[net]
+            elif net in path:
+                found = f"a loop at {net}"
+            else:
+                path.append(net)
+                net, found = upstream(net)
+                if net is None and found is None:
+                    found = f"an undriven net behind {path[-1]}"
+        for visited in path:
+            roots[visited] = found
+        return found
+
+    return root
+
+
 def check_chains(design, level, faults, notes):
     nets, components = design["nets"], design["components"]
     pin_of, loads = {}, {}
@@ -251,6 +290,7 @@ def check_chains(design, level, faults, notes):
         for instance, pin in connections:
             pin_of[(instance, pin)] = net
             loads.setdefault(net, []).append((instance, pin))
+    clock_of = clock_roots(nets, components, pin_of)
 
     def next_flops(net):
         """Scan inputs behind a net, through the buffers and inverters that repair added."""
@@ -273,7 +313,7 @@ def check_chains(design, level, faults, notes):
     for index in LEVELS[level]["chains"]:
         net = next((n for n, c in nets.items() if ("PIN", f"scan_in[{index}]") in c), None)
         out = f"scan_out[{index}]"
-        length, clocks, seen, ends = 0, set(), set(), False
+        length, clocks, seen, ends = 0, Counter(), set(), False
         while net is not None:
             following, reached = next_flops(net)
             if any(("PIN", out) in nets.get(n, []) for n in reached):
@@ -289,7 +329,8 @@ def check_chains(design, level, faults, notes):
                 break
             seen.add(flop)
             length += 1
-            clocks.add(pin_of.get((flop, "CLK")))
+            clock = pin_of.get((flop, "CLK"))
+            clocks[clock_of(clock) if clock else "no clock"] += 1
             net = pin_of.get((flop, "QN"))
         if seen and re.search(r"u_sync\.meta", flop):
             faults.append(f"chain {index} ends on a synchronizer's first stage ({flop})")
@@ -298,7 +339,8 @@ def check_chains(design, level, faults, notes):
         if length > MAX_CHAIN:
             faults.append(f"chain {index} has {length} flops, over {MAX_CHAIN}")
         if len(clocks) > 1:
-            faults.append(f"chain {index} mixes {len(clocks)} clock nets")
+            shares = [f"{clock} ({count} flop{'s' if count > 1 else ''})" for clock, count in sorted(clocks.items())]
+            faults.append(f"chain {index} mixes clocks {', '.join(shares[:-1])} and {shares[-1]}")
         notes.append(f"chain {index}: {length} flops")
     enable = next((n for n, c in nets.items() if ("PIN", "scan_en") in c), None)
     fanout = len([c for c in nets.get(enable, []) if c[0] != "PIN"])

@@ -1,17 +1,24 @@
 #!/usr/bin/env bash
 # Both levels from their sources to GDS, sign-off of each, and the project's own checks.
-# "eco1" (release 1.1, the default) adds ECO 1 on the released layouts and signs
-# off its configurations; "base" signs off release 1.0's own.
+# "lp" (release 1.2, the default) builds release 1.1's layouts, compares their
+# GDS with those of run make-signoff-3, lays out release 1.2 and signs off its
+# configurations; "eco1" signs off release 1.1 (ECO 1 on the released
+# layouts); "base" signs off release 1.0's own.
 set -u
 cd "$(dirname "$0")/.."
 PYTHON=${PYTHON:-python3}
 
-release=${1:-eco1}
+release=${1:-lp}
 build=${BUILD:-build}
 make=${MAKE:-make}
 case $release in
-  eco1)
+  lp)
     summary=$build/signoff_summary.txt
+    layouts=$build/lp
+    configs=(rxcfg_sc_lp rxcfg_lp)
+    ;;
+  eco1)
+    summary=$build/signoff_1.1_summary.txt
     layouts=$build/eco1
     configs=(rxcfg_sc_eco1 rxcfg_eco1)
     ;;
@@ -21,7 +28,7 @@ case $release in
     configs=(rxcfg_sc rxcfg)
     ;;
   *)
-    echo "signoff_all: unknown release $release (eco1 or base)"
+    echo "signoff_all: unknown release $release (lp, eco1 or base)"
     exit 2
     ;;
 esac
@@ -116,14 +123,36 @@ handoff_figures() {
   grep -q '^clamp check: PASS' "$1"
 }
 
+lp_figures() {
+  for level in rxcfg_sc rxcfg; do
+    grep -h -E 'slow setup WNS|fast hold WNS|^cells |share SL' "$layouts/$level/final/final.rpt" \
+      | sed "s/^/$level: /" || return 1
+    grep -h -E '^Result: (recovery|spare|clock gates)' "$layouts/$level/eco/eco.log" "$layouts/$level/scan/scan.log" \
+      | sed "s/^/$level: /"
+  done
+}
+
+identity_figures() {
+  cat "$1"
+  ! grep -q -v ': OK$' "$1"
+}
+
+check_figures() {
+  grep -h -E 'PASS|FAIL|: (pass|fail)' "$1" | tail -n 6
+}
+
 targets_figures() {
   grep -E '^(pass|MISS)|check_targets:' "$1"
   grep -q 'check_targets: PASS' "$1"
 }
 
 step layout layout_figures "$make" lib synth final-sc views-sc final-top gds-top
-if [ "$release" = eco1 ] && [ "$failed" -eq 0 ]; then
+if [ "$release" != base ] && [ "$failed" -eq 0 ]; then
   step eco_layout eco_figures "$make" eco-src eco-vectors eco-synth eco-cones eco-sc eco-views-sc eco-top eco-gds
+fi
+if [ "$release" = lp ] && [ "$failed" -eq 0 ]; then
+  step release_1.1_gds identity_figures sha256sum -c runs/make_signoff_3.gds.sha256
+  step lp_layout lp_figures "$make" lp
 fi
 if [ "$failed" -gt 0 ]; then
   record "make signoff: FAIL, no layout, so nothing else was run"
@@ -138,6 +167,10 @@ done
 
 if [ "$release" = eco1 ]; then
   step eco_equivalence equivalence_figures "$make" eco-equiv
+elif [ "$release" = lp ]; then
+  step lp_equivalence equivalence_figures "$make" lp-equiv-final
+  step layout_check check_figures "$make" lp-layout-check
+  step supply_check check_figures "$make" supply-check
 fi
 step scan_sim scan_figures "$make" scan-sim SCAN_NETLIST_TOP="$final_top.v" SCAN_NETLIST_SC="$final_sc.v" \
   SCAN_SIM_DIR="$layouts/rxcfg/scan_sim"
@@ -151,6 +184,8 @@ step flat_timing flat_figures "$make" flat-timing FLAT_DIR="$layouts/flat" \
 step targets targets_figures "$PYTHON" scripts/check_targets.py "$layouts"
 if [ "$release" = eco1 ]; then
   step handoff handoff_figures "$make" eco-handoff-check eco-clamp-check
+elif [ "$release" = lp ]; then
+  step handoff handoff_figures "$make" lp-handoff-check lp-clamp-check
 fi
 
 if [ "$failed" -eq 0 ]; then

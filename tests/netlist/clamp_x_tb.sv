@@ -172,8 +172,10 @@ module clamp_x_tb;
     // Power-down, then the partition loses its state
     harness.power_down();
     cut_power();
-    $display("clamp_x: partition off at cycle %0d, %0d registers and %0d macros set unknown", harness.cycle,
-             PARTITION_REGISTERS, PARTITION_MACROS);
+    $display("clamp_x: partition off at cycle %0d, %0d registers%s and %0d macros set unknown", harness.cycle,
+             PARTITION_REGISTERS,
+             PARTITION_CLOCK_GATES ? $sformatf(", %0d clock gates", PARTITION_CLOCK_GATES) : "",
+             PARTITION_MACROS);
     harness.reg_read_refused(3, LREG_STATUS, "lane 2 STATUS read while off");
 
     start_cycle = harness.cycle;
