@@ -29,7 +29,7 @@ LP_SETTINGS = BUILD=$(LP_BUILD) FLOW_DIR=flow/lp \
   SC_RTL="$(ECO_SC_RTL)" TOP_RTL="$(ECO_TOP_RTL)" \
   SYNTH_SCRIPT=tools/synth_gated.tcl SYNTH_SCRIPTS="tools/synth.tcl tools/synth_gated.tcl $(LP_GATE_EXCEPT)" \
   SYNTH_OPTIONS="-gate $(LP_GATE) -gate_min_bits $(LP_GATE_MIN_BITS) -gate_max_bits $(LP_GATE_MAX_BITS) -gate_except $(LP_GATE_EXCEPT)" \
-  EQUIV_HINTS=hints CTS_ARGS="-max_skew 20 -clone_clock_gates" ECO_EDITS=flow/lp/common/eco_edits.tcl \
+  EQUIV_HINTS=hints EQUIV_OPTIONS="clock_gates: as_enables" CTS_ARGS="-max_skew 20 -clone_clock_gates" ECO_EDITS=flow/lp/common/eco_edits.tcl \
   TOP_ECO_REPAIR=tools/lp_top_eco_repair.tcl TOP_ECO_REPAIR_FILES="tools/top_eco_repair.tcl tools/lp_top_eco_repair.tcl" \
   LP_RELEASE_SC_DEF=$(LP_RELEASE_SC_DEF) LP_RELEASE_TOP_DEF=$(LP_RELEASE_TOP_DEF) LP_RELEASE_BUMPS=$(LP_RELEASE_BUMPS)
 LP_MAKE = $(MAKE) --no-print-directory $(LP_SETTINGS)

@@ -15,6 +15,7 @@ SYNTH_SCRIPT ?= tools/synth.tcl
 SYNTH_SCRIPTS ?= tools/synth.tcl
 SYNTH_OPTIONS ?=
 EQUIV_HINTS ?= stages
+EQUIV_OPTIONS ?=
 
 empty :=
 space := $(empty) $(empty)
@@ -99,6 +100,7 @@ define equivalence
 		"control_rule: off" \
 		"constants: {scan_en: 0}" \
 		"hints: ['in/stages']" \
+		$(if $(EQUIV_OPTIONS),"$(EQUIV_OPTIONS)") \
 		"budget_wall_s: 3600" \
 		"report_json: report.json" \
 		> $(BUILD)/$(1)/equiv/job.yaml
@@ -170,6 +172,7 @@ define final_equivalence
 		"control_rule: $($(1)_CONTROL_RULE)" \
 		"constants: $($(1)_HELD)" \
 		"hints: ['in/stages']" \
+		$(if $(EQUIV_OPTIONS),"$(EQUIV_OPTIONS)") \
 		"threads: $(FINAL_EQUIV_THREADS)" \
 		"budget_wall_s: $(FINAL_EQUIV_WALL_S)" \
 		"report_json: report.json" \
