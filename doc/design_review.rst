@@ -239,3 +239,120 @@ E6   Software cannot tell release 1.1 from 1.0, and   minor    The interface say
      was missing.                                              detects release 1.1 by reading back bit 6.   all ones read back with
                                                                                                             bit 6 as written)
 ==== ================================================ ======== ============================================ ========================
+
+Review of release 1.2
+---------------------
+
+Release 1.2 keeps release 1.1's function, pins and bump map and recovers logic
+power on new base layers. Synthesis adds clock gates, and the routed-database
+stage adds spare gates and cell recovery. A reader with no part in the change
+read the gating exceptions, the synthesis and layout scripts of the release,
+the constraints of every mode and the sign-off configurations, and worked the
+cases below through the final layouts of both levels with short analyses of
+its own. The layouts' path reports list ten paths a group and no enable, so
+the enables were timed apart. In the partition the enable with the least slack
+is that of ``clockgate$_70`` (lane 2, from ``grant[15]``) at 50.8 ps, with a
+setup of 59.6 ps and its gate's clock 78 ps ahead of the launching
+flip-flop's. At the top it is ``clockgate$_27`` at 33.2 ps, with a setup of
+76.5 ps. Every synthesized gate's test enable traces to ``scan_en`` (443 gates
+in the partition and 171 at the top once the tree builder has copied them),
+and the scan shift simulation delivered all 18 chains of the final netlists.
+No gated flip-flop has a synchronous reset, and no gate at the top takes its
+enable from the partition. The BIST engines' registers and the memories'
+clocks pass no gate. On the final netlists the simulations of reset, of the
+clamps with the partition's state unknown and of BIST passed, and flat timing
+passed in every mode at both corners. The equivalence checker proved both
+levels equal to the patched RTL with the scan controls held at 0, and it
+found the difference when one gate in a copy of the top's netlist was
+replaced by a plain AND. Five of the findings (L1, L2, L5, L6 and L7) were
+raised when the change was first read, and the table gives what covers each.
+
+==== ============================================== ======== ========================================== ================================
+#    failing case                                   severity fix                                        covered by
+==== ============================================== ======== ========================================== ================================
+L1   A lane setting such as ``u_regs.settings[74]`` serious  ``flow/lp/gating_except.txt`` keeps these  to be run: a check of both
+     has a synchronous reset with priority over its          registers ungated (561 bits in the         ``make gating-check`` and
+     enable. Gated, ``rst_sc_n`` must join the               partition and 239 at the top). In both     fail on a gated flip-flop with a
+     gate's enable and arrive a gate's lead (about           netlists every gated flip-flop is an       synchronous reset and on a gate
+     54 ps) and setup (about 71 ps, against 30 ps            enable register without reset (4,782 and   whose enable reaches a reset;
+     at D) ahead of the flip-flop's clock. It had            1,993 bits), and no gate's enable reaches  sign-off ``slack``
+     47.5 ps at D in release 1.1, so gated it would          a reset. The list goes by name, so
+     miss by about 50 ps. Synthesis without the              ``scripts/check_gating.py`` also checks
+     exception list, at one bit a gate, puts a               both synthesized netlists for either case.
+     reset into 39 of the partition's gate enables.
+L2   The release's top grid stage chose its bumps   serious  ``flow/lp/rxcfg/grid.tcl`` runs the        ``make supply-check``,
+     from the netlist's power estimate, which                release's grid up to its analysis and      ``make supply-check-bad``
+     gating lowers, so the bumps that chip                   reads release 1.1's bump map. The map is
+     integration has placed could move.                      the same file, and the 49 feed points
+                                                             equal release 1.1's ``[power]`` table.
+L3   The top's register clock arrivals spread over  medium   The top's routed-database stage evens the  ``make targets-check`` and the
+     24 ps at the slow corner (0.511 to 0.535 ns),           tree at both corners (the floorplan        step ``targets`` of ``make
+     against the 20 ps of the floorplan document,            document, clock gates): late branches'     signoff``
+     where release 1.1 had 18 ps. The east strip's           parents larger, early gates slower, the
+     output registers come first and lane 0's                top's trunk sized against the partition.
+     streamer outputs last, with the gated                   The spread is 17 ps slow and 20 ps fast.
+     registers between them. The ECO stage's pass
+     made 198 gates slower without closing the gap,
+     and it took the enable slack of
+     ``clockgate$_27`` from 83.4 ps in the previous
+     layout to 33.2 ps.
+L4   The integration notes give chains 0 to 9 as    medium   The table is written again from the scan   the scan shift simulation of
+     897 flip-flops each and inverted, chain 10 as           shift simulation's trace of release 1.2's  ``make signoff`` (its
+     94 and chains 11 to 17 as 689 or 690. Release           final netlists, and the notes say how the  ``chains.txt``), read against
+     1.2's final netlists have 898 or 899 in the             gates behave in shift and in capture.      the table by hand; no step
+     partition, where only chains 4 and 9 invert,                                                       compares them
+     96 in chain 10 and 707 or 708 at the top,
+     where chains 13 and 15 invert and chain 14
+     does not. A tester working from the table
+     expects the wrong polarity on eight partition
+     chains and on chains 13 to 15, and the wrong
+     length on every chain. The notes also do not
+     say that ``scan_en`` opens the synthesized
+     gates, or that in capture 6,775 flip-flops
+     take data only while their gate's enable is
+     high.
+L5   The release's layout check compared each       medium   The check now traces each flip-flop's      ``make lp-layout-check``,
+     chain's flip-flops by the net at their clock            clock back through buffers, inverters and  ``make layout-check-clocks-bad``
+     pins. Every gate starts a new net, so on                gates to its port, and both levels pass.
+     release 1.2's placed layouts it failed all ten
+     partition chains and six of the top's
+     (``chain 0 mixes 59 clock nets``).
+L6   A spare flip-flop with a tied clock would be   medium   The spares are combinational only. The     scan shift simulation (14,029 of
+     an unclocked register, which sign-off's                 final netlists hold 360 spare gates and 72 14,029 scan flip-flops on chains
+     ``constrained`` check fails, and a spare scan           tie cells in the partition and 280 and 56  in the final netlists); sign-off
+     flip-flop on no chain would fail the scan               at the top, none of them sequential.       ``constrained``
+     shift simulation.
+L7   The top's ``macro_power_mw`` (43.60 mW in      medium   The goals count the memories at the        ``make power-baseline``; the
+     release 1.1) holds the partition's own run              specification's figures (26.4 mW, of which ``power_mw`` goals of both
+     (36.99 mW) besides the six memories (6.60 mW).          19.8 mW in the partition and 6.6 mW at the sign-off configurations
+     Taken as the memories' share, it would put the          top), and ``scripts/power_breakdown.py``
+     top's logic at 9.87 mW instead of 27.07 mW,             splits the report the same way.
+     and a goal 20% below it at 51.5 mW instead of
+     48.0 mW.
+L8   At power-down the clamp bench set the          minor    The bench now sets the gates unknown too.  ``make netsim-clamp``
+     partition's flip-flops and memories unknown             On the final netlists it reports 8,982
+     but not its gates, so 443 latches kept their            registers, 443 clock gates and 18 macros
+     enables through the off period.                         unknown, no unknown past a clamp, and
+                                                             lanes 1 to 3 restart clean.
+L9   ``connect_gate_test_enables`` skips a gate     minor    The scan stage stops on a gate whose test  ``make lp-scan-sim-selftest-gates``
+     whose test enable is on a net that no tie-low           enable is neither tied low nor on a port,  (every gate's test enable tied
+     cell drives, and nothing compares its count             and when it finds no gate of synthesis.    low: chains 0 to 9 fail)
+     with the gates in the netlist. Such a gate              In release 1.2 it connects 247 and 98.
+     stays closed in shift. With the test enable of
+     ``clockgate$_1`` tied low in a copy of the
+     partition's netlist, chains 4 and 5 fail the
+     scan shift simulation.
+L10  The tree builder's copies break the rule of at minor    The rule holds for synthesis. The copies   the ``power_mw`` goals of both
+     least 8 flip-flops a gate. The partition's 247          serve placement, and the floorplan         sign-off configurations, which
+     gates became 443, of which 132 drive fewer              document gives their count. Their power    count the copies
+     than 8 (the 26 flip-flops of ``clockgate$_13``          is in the measured figures. Copying fewer
+     sit behind six gates of 1 to 8), and the top's          gates is left for a later release.
+     98 became 171, 35 of them under 8. At the 1.35
+     uW a gate that the power rules take, the 269
+     copies draw about 0.36 mW.
+L11  ``insert_spares`` stops when a region gets no  minor    The stage also stops unless the level has  the routed-database stage of
+     cluster, but not when a level yields no region          its three regions. The layouts hold 36     each level (``Result: spare
+     at all. A partition layout of this release              clusters in the partition and 28 at the    cells``)
+     reached its final stage with                            top, as the floorplan document lists.
+     ``Result: spare cells 0``.
+==== ============================================== ======== ========================================== ================================

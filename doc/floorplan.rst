@@ -488,6 +488,168 @@ Top layout 2 gives their figures, and
 ``doc/images/rxcfg_placed.png`` and ``doc/images/rxcfg_routed.png`` show the
 placed and the routed top of that run.
 
+Clock gates
+-----------
+
+From release 1.2 on, synthesis gates the enable registers with the kit's
+integrated clock gate ``ICGx4``, at least 8 and at most 32 flip-flops behind
+one gate. Registers whose synchronous reset has priority over their enable,
+the register port's bridge and the domain controller keep their enable
+multiplexers (``flow/lp/gating_except.txt`` gives the reasons). That gates
+4,782 of the partition's 8,982 flip-flops behind 247 gates and 1,993 of the
+top's 5,047 behind 98. The partition's domain gate ``u_sc_clock_gate.u_icg``
+stays as the RTL places it. The scan stage puts every synthesized gate's test
+enable on ``scan_en``, so that each gated flip-flop shifts, and in capture,
+functional and BIST modes the gates follow their enables.
+
+The tree builder places the gates near their sinks and copies a gate where
+its sinks spread, so that the enable does not pay for a long wire behind
+the gate. It made 196 copies in the partition (443 gates) and 70 at the top
+(169 gates). The tree then balances the gated branches against the free
+ones.
+
+An enable leaves a register at the clock edge and must reach its gate before
+the gate's own clock edge, which comes ahead of the gated flip-flops' edge by
+the gate's delay. At the slow corner that is the budget below, against about
+889 ps for a path into a flip-flop's D.
+
+================================= =========
+enable path at the slow corner    ps
+================================= =========
+clock period                      952
+setup uncertainty                 -30
+enable setup of ``ICGx4``         -71
+gate ahead of its flip-flops      -54
+budget from the launching edge    797
+================================= =========
+
+Synthesis keeps the multiplexer of an enable that cannot meet this, and the
+sign-off timing holds every gate's enable as a clock-gating check in every
+mode. The lane settings on ``rst_sc_n`` had 47.5 ps at D in release 1.1, so
+with their reset in a gate's enable they would miss by about 44 ps; they are
+among the registers that keep their multiplexers.
+
+Gating makes the tree longer. Each gate is a sink of the free tree, and the
+gated branches need their own levels.
+
+============================== ============ ============ ============ ============
+tree of ``clk_core``           partition    partition    top          top
+                               release 1.1  release 1.2  release 1.1  release 1.2
+============================== ============ ============ ============ ============
+buffers                        370          389          173          217
+gates (synthesized and copies) 0            443          1            169
+levels                         6            8 to 9       10           14
+wire (um)                      10,773       18,642       6,213        9,391
+insertion delay, slow (ps)     329 to 339   401 to 412   117 to 464   119 to 529
+============================== ============ ============ ============ ============
+
+These are the tree steps' own figures (``build/*/clock/clock.log`` and
+``build/lp/*/clock/clock.log``; the top's range runs from the partition's pin
+to the latest register). The tree's power falls all the same, because the
+branches behind a gate toggle only while it is open: 91% of the gated
+flip-flops see their enable high in fewer than one cycle in ten on the
+workload (run record Power baseline).
+
+On the routed top the south band's registers came up to 24 ps after lane 0's
+at the slow corner, since their branch ends in a ``BUFx12`` that drives about
+29 fF of wire along the band, and at the fast corner lane 0's gated registers
+came last. The top's routed-database stage therefore evens the tree at both
+corners, judged by the wider spread of the two: the parents of late leaves
+take the next larger size, early gates the next slower threshold flavour,
+and the single buffers that every top register lies behind the size that
+brings the partition's registers nearest the top's mean. Every round that
+does not narrow the spread is taken back. On the final layouts the
+registers' arrivals spread over 16 ps and 14 ps in the partition and 17 ps
+and 20 ps at the top (slow and fast corner), and the partition's registers
+come 1 ps before and 1 ps after the top's mean.
+
+Spare cells
+-----------
+
+From release 1.2 on, both levels carry spare gates, so that a later fix can be
+made in the metal layers alone. The routed-database stage of each level places
+them (``insert_spares`` in ``flow/lp/common/spares.tcl``) before its own repair.
+They sit in clusters on a 25 um grid over every region: lane 0's column, the
+south band and the east strip at the top, and each lane of the partition.
+
+A cluster holds ten gates and two tie cells:
+
+============= ===== ======= ====================================================
+cell          count tied    use in a fix
+============= ===== ======= ====================================================
+``INVx2``     2     high    polarity, and AND or OR with a NAND2 or NOR2
+``BUFx4``     1     low     a net that the fix makes longer, or a hold delay
+``NAND2x1``   2     low     gating a signal, or an inverter with one input high
+``NOR2x1``    2     high    clearing a signal, or an inverter with one input low
+``AOI22x1``   1     high    two product terms in one stage
+``OAI22x1``   1     high    two sum terms in one stage
+``AO22x1``    1     high    a 2:1 multiplexer with one inverter on the select
+``TIELOx1``   1             low inputs of the cluster
+``TIEHIx1``   1             high inputs of the cluster
+============= ===== ======= ====================================================
+
+A typical fix changes one to four gates, so one cluster serves one such fix,
+or two small ones. The kit has no multiplexer, which is why an ``AO22`` is
+there. Every input is tied to the level at which its cell leaks least in the
+kit's Liberty, and outputs are left open. At the typical corner that takes a
+cluster from 1.07 nW with every input low to 0.81 nW. Both tie cells are in
+every cluster, so a fix that uses a gate for fewer inputs than it has can tie
+the rest to either level in metal.
+
+The gates are combinational only. A spare flip-flop with a tied clock would be
+an unclocked register, which sign-off fails, and a scan flip-flop outside the
+chains fails the scan shift simulation. A fix that needs a new register
+therefore still needs the base layers. The gates are RVT, which leaks least
+of the flow's three flavours, since a metal fix can't change a cell's flavour. They are x1
+where the flow allows it (``xp`` and ``x1p`` sizes are barred), with an
+``INVx2`` and a ``BUFx4`` for the stronger drive of a longer net.
+
+A fix through a spare adds two wires, from the signal to the spare and from
+the spare to the load. With clusters 25 um apart, a spare is at most 12.5 um
+away in x and in y, so each wire is at most 25 um long, about 4.5 fF. At the
+slow corner that delays an x1 gate by about 30 ps (``NAND2x1`` goes from 20 to
+50 ps at a 20 ps slew), so a fix through a spare costs up to 60 ps, 6% of the
+952 ps period. A 17.7 um grid would double the clusters and save about 20 ps.
+
+Each region's grid has as many columns and rows as a 25 um pitch needs, spread
+evenly over it. A grid point that falls on a memory, its 1 um keep-out or a
+further 2 um moves to the nearest clear side of it, so the channels beside the
+memories get clusters of their own. It is dropped if another cluster is then
+closer than half a pitch. The top treats the partition's rectangle the same
+way, so no top cluster lies within 3 um of it. The spares are then legalized
+into free sites with every other cell held in place, and their tie nets are
+routed at once. The top extracts its database right after the edits, and an
+unrouted net would stop that extraction.
+
+Every spare is ``dont_touch``, because repair and cell recovery would
+otherwise size or remove gates that nothing reads. Names follow
+``spare_<region>_<column>_<row>_<cell>_<n>``, for example
+``spare_lane2_1_4_nand2_0``, with the cluster's ``tie_low`` and ``tie_high``
+driving the nets ``spare_lane2_1_4_low`` and ``spare_lane2_1_4_high``, so
+``spare_*`` finds them all. The level's global connections put them on
+VDD_SC in the partition and on VDD_AO at the top, and ``insert_spares``
+stops if a spare lands on another supply or a region gets no cluster.
+
+========= ======== ======================= ======== ===== =====
+level     region   x (um)                  clusters gates ties
+========= ======== ======================= ======== ===== =====
+partition lane 3   1.08 to 64.43           12       120   24
+partition lane 2   64.43 to 117.84         12       120   24
+partition lane 1   117.84 to 181.22        12       120   24
+top       west     1.08 to 67.82           12       120   24
+top       south    1.08 to 250.13          10       100   20
+top       east     250.13 to 265.90        6        60    12
+total                                      64       640   128
+========= ======== ======================= ======== ===== =====
+
+The lanes of the partition are split halfway between their memory columns
+(partition coordinates, over its whole core height). The top's regions are
+those of the outline above. The spares take 38.8 um2 in the partition and
+30.2 um2 at the top, and leak 0.89 uW in all at the slow corner (0.05 uW at
+the typical one). The stage's log reads ``Result: spare cells 360 in 36
+clusters`` for the partition and ``Result: spare cells 280 in 28 clusters``
+for the top.
+
 Open items
 ----------
 

@@ -9,6 +9,38 @@ north edge. This page lists what the chip around the block must provide. Bus
 formats and registers are in the Hokitika-RXCFG interface specification, and
 what the block computes is in the Hokitika-RXCFG specification.
 
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 and draws less power. It is laid
+out anew on new base layers: synthesis gates the enable registers with the
+kit's clock gate, the clock tree is built with the gates in it, spare gates
+are placed for later fixes in metal, and the routed layouts get a round of
+cell recovery. For chip integration it is a drop-in replacement of release
+1.1. The pins, their order, the outline, the M8 and M9 grid and the bump map
+are release 1.1's, and the partition's abstract has the same pins and
+outline. Every other view is written again from release 1.2's layouts:
+``make lp-handoff`` fills ``build/lp/handoff/`` with the same views as ``make
+handoff`` does for release 1.0, and a chip that took release 1.1 replaces all
+of them but the UPF, which is unchanged.
+
+What changes for the chip:
+
+- The timing views. The partition's insertion delay is about 70 ps longer
+  (0.41 ns at the slow corner), and the top's registers are clocked about
+  70 ps later, so the port budgets, which follow the mean clock arrival, hold
+  as in release 1.1.
+- The power views and figures. On the workload the block draws about 20%
+  less logic power than release 1.1 (run record Sign-off of release 1.2).
+- The scan chains keep their ports, clocks and domains. Every clock gate
+  opens while ``scan_en`` is 1, so all flip-flops shift. In capture, a gated
+  flip-flop loads only while its gate's enable is high, as it does in
+  functional mode.
+- Spare gates sit in every region of both levels (the floorplan document,
+  spare cells). They are combinational, with their inputs tied and their
+  outputs open, and a netlist reader sees them as unloaded cells named
+  ``spare_*``.
+
 Release 1.1
 -----------
 
@@ -219,20 +251,25 @@ are held at 1. Chains 0 to 9 run through the partition and reach
 ``scan_out[9:0]`` through the clamps, so VDD_SC must be up for them. Chains 10
 to 17 run through the always-on logic. Chain 10 holds the register port's
 flip-flops and shifts on ``clk_cfg``, every other chain on ``clk_core``. The
-lengths below were traced in the placed netlists by the scan shift simulation.
-An inverted chain gives out the complement of what was shifted in.
+scan flip-flops have only an inverted output, so a chain with an odd number of
+flip-flops gives out the complement of what was shifted in. The lengths below
+are those of release 1.2, traced in its final netlists by the scan shift
+simulation. Each level's flip-flops of one clock are split into chains of
+equal length, so the lengths of another release follow from its flip-flop
+counts in the same way.
 
 ========= ========= ========== ============ ========
 chains    level     clock      flip-flops   output
 ========= ========= ========== ============ ========
-0 to 9    partition clk_core   897 each     inverted
-10        top       clk_cfg    94           upright
-11, 12    top       clk_core   689 each     inverted
-13        top       clk_core   690          upright
-14        top       clk_core   689          inverted
-15        top       clk_core   690          upright
-16        top       clk_core   689          inverted
-17        top       clk_core   690          upright
+0 to 3    partition clk_core   898 each     upright
+4         partition clk_core   899          inverted
+5 to 8    partition clk_core   898 each     upright
+9         partition clk_core   899          inverted
+10        top       clk_cfg    96           upright
+11 to 13  top       clk_core   707 each     inverted
+14        top       clk_core   708          upright
+15, 16    top       clk_core   707 each     inverted
+17        top       clk_core   708          upright
 ========= ========= ========== ============ ========
 
 Memory BIST
