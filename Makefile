@@ -181,3 +181,44 @@ signoff-1.1:
 
 signoff-base:
 	BUILD=$(BUILD) MAKE="$(MAKE)" PYTHON=$(PYTHON) bash scripts/signoff_all.sh base
+
+# Clock gates of release 1.2 against registers with a synchronous reset and
+# against the resets in their enables, on both levels' synthesized netlists.
+# The netlists are read but are no prerequisites, so that this never starts
+# synthesis.
+.PHONY: gating-check gating-check-bad
+GATING_SC := $(LP_BUILD)/$(PARTITION)/synth/synth.v
+GATING_TOP := $(LP_BUILD)/$(TOP)/synth/synth.v
+GATING_RESETS := rst_sc_n rst_core_n rst_cfg_n
+GATING_BAD := $(BUILD)/gating-check/bad
+check_gating = $(PYTHON) scripts/check_gating.py $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS)) \
+	$(addprefix --reset ,$(GATING_RESETS))
+
+gating-check:
+	$(check_gating) $(GATING_SC) $(GATING_TOP)
+
+# Bad inputs: the partition's first register with a synchronous reset moved to
+# the first synthesized gate's output, and then that gate's enable taken from
+# rst_sc_n, which the partition receives already synchronized
+gating-check-bad:
+	@test -f $(GATING_SC) || { echo "gating-check-bad: no netlist at $(GATING_SC)"; exit 1; }
+	@rm -rf $(GATING_BAD) && mkdir -p $(GATING_BAD)
+	gclk=$$(awk '/^ *ICG[A-Za-z0-9_]* clockgate\$$_/ {gate = 1} gate && /\.GCLK\(/ \
+	  {sub(/.*\.GCLK\(/, ""); sub(/\).*/, ""); print; exit}' $(GATING_SC)) && test -n "$$gclk" && \
+	  awk -v net="$$gclk" '/^ *[A-Za-z0-9_]+ \\.*\$$_SDFF/ && !moved {flop = 1} \
+	  flop && /\.CLK\(/ {sub(/\.CLK\([^)]*\)/, ".CLK(" net ")"); flop = 0; moved = 1} {print}' \
+	  $(GATING_SC) > $(GATING_BAD)/reset_gated.v
+	$(check_gating) $(GATING_BAD)/reset_gated.v > $(GATING_BAD)/reset_gated.txt; test $$? -eq 1
+	@cat $(GATING_BAD)/reset_gated.txt
+	grep -q '^  FAULT $(PARTITION): .*\$$_SDFF[A-Z0-9_]* has a synchronous reset and is clocked through clockgate\$$_' \
+	  $(GATING_BAD)/reset_gated.txt
+	test $$(grep -c FAULT $(GATING_BAD)/reset_gated.txt) -eq 1
+	awk '/^ *ICG[A-Za-z0-9_]* clockgate\$$_/ && !done {gate = 1} \
+	  gate && /\.ENA\(/ {sub(/\.ENA\([^)]*\)/, ".ENA(rst_sc_n)"); gate = 0; done = 1} {print}' \
+	  $(GATING_SC) > $(GATING_BAD)/reset_enable.v
+	$(check_gating) $(GATING_BAD)/reset_enable.v > $(GATING_BAD)/reset_enable.txt; test $$? -eq 1
+	@cat $(GATING_BAD)/reset_enable.txt
+	grep -q '^  FAULT $(PARTITION): enable of clockgate\$$_[0-9]* reaches reset port rst_sc_n$$' \
+	  $(GATING_BAD)/reset_enable.txt
+	test $$(grep -c FAULT $(GATING_BAD)/reset_enable.txt) -eq 1
+	@echo "gating-check-bad: both bad netlists failed as expected"

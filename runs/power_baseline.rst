@@ -259,6 +259,29 @@ stay gated. The largest item given up is the lanes' settings registers
 in ``gating_except.txt``, so they are worth another look only if that reset
 path gains the margin a gate needs.
 
+The plan of the measures
+------------------------
+
+=========================== ============================================ ===============
+measure                     what the baseline shows                      expected saving
+=========================== ============================================ ===============
+clock gating in synthesis   91% of the gated flip-flops are enabled in   9.5 mW
+                            under one cycle in ten; 17.5 mW of the block
+                            is flip-flops and 8.1 mW clock tree
+the tree with the gates     the branches behind a gate toggle only while in the 9.5 mW
+                            it is open; the gates are copied to their
+                            sinks, which costs about 1.35 uW a copy
+cell recovery after routing datapath, data buffers, repeaters and        0.1 to 0.2 mW
+                            multiplexers draw 1.39 mW in all, and
+                            leakage 0.08 mW
+spare cells                 about 700 gates and ties at RVT              costs under
+                                                                         1 uW of leakage
+=========================== ============================================ ===============
+
+Threshold swaps are no lever here, since leakage is 0.08 mW of the block. The
+gating alone should bring the partition from 36.99 mW to about 30.2 mW and the
+top from 53.47 mW to about 44.0 mW, inside the goals of 33.5 mW and 48.0 mW.
+
 Not checked
 -----------
 

@@ -171,6 +171,7 @@ elif [ "$release" = lp ]; then
   step lp_equivalence equivalence_figures "$make" lp-equiv-final
   step layout_check check_figures "$make" lp-layout-check
   step supply_check check_figures "$make" supply-check
+  step gating_check check_figures "$make" gating-check
 fi
 step scan_sim scan_figures "$make" scan-sim SCAN_NETLIST_TOP="$final_top.v" SCAN_NETLIST_SC="$final_sc.v" \
   SCAN_SIM_DIR="$layouts/rxcfg/scan_sim"
