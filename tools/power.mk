@@ -101,3 +101,16 @@ power-synth-enables: $(ECO_SRC)/applied
 
 power-enables-all: power-enables power-synth-enables
 	$(call enable_activity,all_enables,$(POWER_ENABLES_BUILD)/$(PARTITION)/synth/synth.v,$(POWER_ENABLES_BUILD)/$(TOP)/synth/synth.v,--against $(POWER_DIR)/enables/registers.tsv --exceptions $(LP_GATE_EXCEPT))
+
+# Split of release 1.2's sign-off runs, beside release 1.1's
+.PHONY: power-lp
+power-lp:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/$(PARTITION)-lp --netlist $(LP_FINAL_SC).v \
+		--synth $(LP_BUILD)/$(PARTITION)/synth/synth.v $(addprefix --lef ,$(POWER_LEFS)) $(POWER_MEMORY) \
+		--registers $(POWER_DIR)/$(PARTITION)-lp.registers.tsv > $(POWER_DIR)/$(PARTITION)-lp.txt
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/$(TOP)-lp --netlist $(LP_FINAL_TOP).v \
+		--synth $(LP_BUILD)/$(TOP)/synth/synth.v $(addprefix --lef ,$(POWER_LEFS) $(LP_BUILD)/$(PARTITION)/abstract/$(PARTITION).lef) \
+		$(POWER_MEMORY) --partition $(BUILD)/signoff/$(PARTITION)-lp \
+		--registers $(POWER_DIR)/$(TOP)-lp.registers.tsv > $(POWER_DIR)/$(TOP)-lp.txt
+	@tail -n 2 $(POWER_DIR)/$(PARTITION)-lp.txt $(POWER_DIR)/$(TOP)-lp.txt
