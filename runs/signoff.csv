@@ -31,6 +31,22 @@ rxcfg-eco1,setup_slack_ns,0.056817
 rxcfg-eco1,synth_cells,19845
 rxcfg-eco1,timed_endpoints,45497
 rxcfg-eco1,wire_length_um,247072
+rxcfg-lp,bench_commit_cycles,265
+rxcfg-lp,bench_strobe_latency_cycles,8
+rxcfg-lp,cell_area_um2,4317.08
+rxcfg-lp,core_area_um2,34749.2
+rxcfg-lp,die_area_um2,35609.3
+rxcfg-lp,die_aspect_ratio,2.00162
+rxcfg-lp,excepted_endpoints,2202
+rxcfg-lp,exceptions,16
+rxcfg-lp,hold_slack_ns,0.017688
+rxcfg-lp,max_delays_ns,0.952
+rxcfg-lp,period_ns,0.952
+rxcfg-lp,power_mw,44.4029
+rxcfg-lp,setup_slack_ns,0.03248
+rxcfg-lp,synth_cells,17422
+rxcfg-lp,timed_endpoints,45849
+rxcfg-lp,wire_length_um,238353
 rxcfg_sc,bench_commit_cycles,265
 rxcfg_sc,bench_strobe_latency_cycles,8
 rxcfg_sc,cell_area_um2,7067.63
@@ -59,3 +75,17 @@ rxcfg_sc-eco1,setup_slack_ns,0.034936
 rxcfg_sc-eco1,synth_cells,40375
 rxcfg_sc-eco1,timed_endpoints,59427
 rxcfg_sc-eco1,wire_length_um,401415
+rxcfg_sc-lp,bench_commit_cycles,265
+rxcfg_sc-lp,bench_strobe_latency_cycles,8
+rxcfg_sc-lp,cell_area_um2,6851.01
+rxcfg_sc-lp,core_area_um2,20720.2
+rxcfg_sc-lp,die_area_um2,21362.4
+rxcfg_sc-lp,excepted_endpoints,0
+rxcfg_sc-lp,exceptions,5
+rxcfg_sc-lp,hold_slack_ns,0.016527
+rxcfg_sc-lp,period_ns,0.952
+rxcfg_sc-lp,power_mw,30.4531
+rxcfg_sc-lp,setup_slack_ns,0.03581
+rxcfg_sc-lp,synth_cells,33484
+rxcfg_sc-lp,timed_endpoints,60036
+rxcfg_sc-lp,wire_length_um,391851

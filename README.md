@@ -13,23 +13,29 @@ switched rail VDD_SC, and the rest of the block stays on VDD_AO.
 
 The regions and macros are easier to tell apart in [the region picture](doc/images/rxcfg_regions.png).
 
-**Release 1.1** is release 1.0 with ECO 1, which moves the second DMRS symbol
-of pos1 with l0 = 3 from 11 to 12 when software sets the new lane setting
-`lte_crs_alt` (PDSCH bit 6), for carriers that share their spectrum with LTE
-(specification, symbol plan). The change was made as an ECO on the released
-layouts of both levels; the RTL of release 1.0 is locked, and the RTL, model
-and testbench changes are patches in `eco/` that make applies to a copy.
-Release 1.1 is **signed off at both levels**: a clean `make signoff` of commit
-`5bc6e67` (run `make-signoff-3`, 73 minutes) gave SIGNOFF PASS on the ECO
-configurations of the partition and the top, and every project check on the
-ECO netlists passed. Its design, constraints and flow are those of `5bc6e67`;
-later commits change documents and records only. The pending list is empty.
+**Release 1.2** has the function of release 1.1 and draws less power. It is
+laid out anew on new base layers, pin-compatible with release 1.1: the
+outline, pins, pin order, M8 and M9 grid and bump map are release 1.1's, so
+chip integration takes it as a drop-in replacement. Synthesis gates the
+enable registers with the kit's clock gate (ICGx4, 8 to 32 flip-flops a gate,
+6,775 flip-flops behind 345 gates), the clock tree is built with the gates in
+it, 640 spare gates wait in every region for fixes in metal, and the routed
+layouts get a round of cell recovery. The RTL, ECO 1's patches, the testbench
+and the workload are those of release 1.1 and are held by the locked files.
+On the workload the logic power falls by 38% in the partition (17.19 to
+10.65 mW) and by LOGIC_TOP_PCT for the block (27.07 to LOGIC_TOP mW); with the
+memories counted as before, the partition draws 30.45 mW and the block
+POWER_TOP mW, against goals of 33.5 and 48.0 mW. Release 1.2 is
+STATUS_LINE
 
-Release 1.0 (commit `9b7e20e`, design of `fe89d96`) still builds from the same
-sources (the clean build of `make-signoff-3` gave the same GDS of both levels,
-byte for byte, as the working build), and `make signoff-base` signs it off on its own
-configurations (run `signoff-base-1`, in the working build: SIGNOFF PASS at
-both levels, and every project check passed).
+Release 1.1 (release 1.0 with ECO 1, which moves the second DMRS symbol of
+pos1 with l0 = 3 from 11 to 12 under the lane setting `lte_crs_alt`) was
+signed off by run `make-signoff-3` on commit `5bc6e67`, and `make signoff-1.1`
+signs it off again on its own configurations. Release 1.0 (design of
+`fe89d96`) is signed off by `make signoff-base`. Both build from the same
+sources: `make signoff` builds release 1.1's layouts first and holds their
+four GDS files to those of `make-signoff-3`, byte for byte
+(`runs/make_signoff_3.gds.sha256`).
 
 ## Targets and results
 
