@@ -61,4 +61,14 @@ signoff-base-1               both      make signoff-    +0.054    0         +0.0
 ci-2                         both      CI, 22 of 22     n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
 make-signoff-3               both      make signoff,    +0.035    0         +0.017    0          0        n/a          ``make_signoff.rst``
                                        1.1, PASS
+lp-layout-1                  rxcfg_sc  release 1.2,     +0.032    0         +0.017    0          0        6,948        ``lp_layout_1.rst``
+                                       GDS and views
+lp-layout-1                  rxcfg     release 1.2,     +0.023    0         +0.017    0          0        4,402        ``lp_layout_1.rst``
+                                       GDS
+signoff-lp-sc-1              rxcfg_sc  sign-off, PASS,  +0.036    0         +0.017    0          0        6,851        ``signoff_lp.rst``
+                                       30.45 mW
+signoff-lp-top-1             rxcfg     sign-off, PASS,  +0.032    0         +0.018    0          0        4,317        ``signoff_lp.rst``
+                                       44.40 mW
+power-baseline-1             both      power split,     n/a       n/a       n/a       n/a        n/a      n/a          ``power_baseline.rst``
+                                       enables
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================
