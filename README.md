@@ -9,7 +9,7 @@ descrambler and the LDPC decoder on every symbol strobe. It is built in ASAP7
 for 1.05 GHz with 24 SRAM macros. Lanes 1 to 3 form a hardened partition on the
 switched rail VDD_SC, and the rest of the block stays on VDD_AO.
 
-![Merged layout of release 1.1: lane 0's column in the west, the partition's three lanes with their cells and wires in the middle, the east strip and the south band; memories outlined](doc/images/rxcfg_merged.png)
+![Merged layout of release 1.2: lane 0's column in the west, the partition's three lanes with their cells and wires in the middle, the east strip and the south band; memories outlined](doc/images/rxcfg_lp_merged.png)
 
 The regions and macros are easier to tell apart in [the region picture](doc/images/rxcfg_regions.png).
 
@@ -23,9 +23,9 @@ it, 640 spare gates wait in every region for fixes in metal, and the routed
 layouts get a round of cell recovery. The RTL, ECO 1's patches, the testbench
 and the workload are those of release 1.1 and are held by the locked files.
 On the workload the logic power falls by 38% in the partition (17.19 to
-10.65 mW) and by LOGIC_TOP_PCT for the block (27.07 to LOGIC_TOP mW); with the
+10.65 mW) and by 34% for the block (27.07 to 18.00 mW); with the
 memories counted as before, the partition draws 30.45 mW and the block
-POWER_TOP mW, against goals of 33.5 and 48.0 mW. Release 1.2 is
+44.40 mW, against goals of 33.5 and 48.0 mW. Release 1.2 is
 STATUS_LINE
 
 Release 1.1 (release 1.0 with ECO 1, which moves the second DMRS symbol of
@@ -39,81 +39,83 @@ four GDS files to those of `make-signoff-3`, byte for byte
 
 ## Targets and results
 
-Figures come from run `make-signoff-3`, `make signoff` on a fresh clone of
-commit `5bc6e67`, which built both levels as released, applied ECO 1 to
-both, ran the sign-off command on the ECO configurations of the partition and
-then of the top, and the project's own checks on the ECO netlists (records
-in `runs/`). The memories have typical timing views only, so figures that rest
-on them (power, drop, paths through a memory) are estimates.
+Figures come from run `make-signoff-4`, `make signoff` on a fresh clone of
+commit `COMMIT`, which built release 1.1's layouts of both levels, held their
+GDS to those of `make-signoff-3`, laid out release 1.2 at both levels, ran the
+sign-off command on release 1.2's configurations, the partition first, and the
+project's own checks on release 1.2's netlists (records in `runs/`). The
+memories have typical timing views only, so figures that rest on them (power,
+drop, paths through a memory) are estimates.
 
-| target (requirements) | measured on release 1.1 | run |
+| target (requirements) | measured on release 1.2 | run |
 |---|---|---|
-| `clk_core` 1.05 GHz at SS, 0.63 V, 100 C | setup slack +0.057 ns top, +0.035 ns partition; every mode and corner met | sign-off `rxcfg-eco1`, `rxcfg_sc-eco1` |
-| `clk_cfg` 400 MHz, asynchronous; scan shift 100 MHz | met in every mode; crossings pass with their listed schemes | sign-off `rxcfg-eco1` |
+| Logic power at least 20% below release 1.1 on the workload (goals 33.5 mW partition, 48.0 mW block) | partition 30.45 mW (logic 17.19 to 10.65 mW, -38%); block 44.40 mW (logic 27.07 to 18.00 mW, -34%) | sign-off `rxcfg_sc-lp`, `rxcfg-lp`; record `signoff-lp` |
+| `clk_core` 1.05 GHz at SS, 0.63 V, 100 C | setup slack +0.032 ns top, +0.036 ns partition; every mode and corner met, the gates' enables among them | sign-off `rxcfg-lp`, `rxcfg_sc-lp` |
+| `clk_cfg` 400 MHz, asynchronous; scan shift 100 MHz | met in every mode; crossings pass with their listed schemes | sign-off `rxcfg-lp` |
 | Uncertainty 30 ps / 75 ps setup, 8 ps hold | in every SDC; `sdc` check passes | sign-off, both levels |
-| Modes `func`, `func_sc_off`, `scan_shift`, `bist` | all four timed at SS, TT, FF; hold slack +0.017 ns worst at both levels; flat timing across both levels +34.9 ps setup, +9.3 ps hold | sign-off, both levels; `make flat-timing` |
-| Port budgets 380 / 430 / 475 ps, 1.25 ns | as given, from the mean clock arrival; port skew 10 ps top, 10 ps partition | sign-off, both levels |
+| Modes `func`, `func_sc_off`, `scan_shift`, `bist` | all four timed at SS, TT, FF; hold slack +0.017 ns worst at both levels; flat timing across both levels +4.9 ps setup, +17.3 ps hold | sign-off, both levels; `make flat-timing` |
+| Port budgets 380 / 430 / 475 ps, 1.25 ns | as given, from the mean clock arrival; port skew 10 ps top, 9 ps partition | sign-off, both levels |
 | Strobe to first east word at most 8 cycles, equal for every lane | 8 cycles on every bus of every lane | testbench `workload` |
 | Full-band commit within 412 cycles (W = 16) | 265 cycles | testbench `workload` |
-| SLVT at most 25% of cells | 5.9% partition, 4.0% top | `make signoff`, targets step |
+| SLVT at most 25% of cells | 5.9% partition, 3.2% top | `make signoff`, targets step |
 | 2:1 outline, long side east-west, 62% starting utilization | 266.98 x 133.38 um (2.002), unchanged since RTL freeze | sign-off goals `die_aspect_ratio` and `die_area_um2` |
-| Register port and test pins south; grant and strobe west; buses east | pins, pin order and outline held to release 1.0 by the frozen table | sign-off `frozen` |
-| Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7; M8 and M9 held to release 1.0 | sign-off `routing`, `frozen` |
-| Static IR at most 3% per rail at 1.25 times peak (top 1.9%, partition 0.5%) | VDD_AO 0.93%; VDD_SC 0.89% top + 0.13% partition; VSS 0.96% + 0.12%; at 1.25 times: 1.16%, 1.28%, 1.35% (estimates) | sign-off, both levels; record `signoff-eco1` |
-| No unknown through the clamps for 20,000 cycles of lane 0 with VDD_SC unknown; lanes 1 to 3 restart clean | 21,337 cycles of lane 0 streaming with the partition off (8,982 registers and 18 macros unknown), 0 cycles with an unknown clamp output; lanes 1 to 3 then streamed words that matched the model | `make netsim` in `make signoff` |
-| March BIST passing on all 24 macros | passes on all 24 macros of the ECO netlists, and sets exactly the planted fault's bit | `make netsim` in `make signoff` |
-| About 80,000 instances | 60,220 synthesized cells in both levels; about 82,200 placed instances (48,527 partition, 33,693 top) | sign-off `size` and `placement` |
+| Pins, pin order, outline, M8 and M9 grid and bumps of release 1.1 | held by the frozen tables against release 1.1's final layouts; supply sources equal to release 1.1's | sign-off `frozen`; `make supply-check` |
+| Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 | sign-off `routing` |
+| Static IR at most 3% per rail at 1.25 times peak (top 1.9%, partition 0.5%) | VDD_AO 0.88%; VDD_SC 0.73% top + 0.12% partition; VSS 0.79% + 0.11%; at 1.25 times: 1.10%, 1.07%, 1.13% (estimates) | sign-off, both levels; record `signoff-lp` |
+| No unknown through the clamps for 20,000 cycles of lane 0 with VDD_SC unknown; lanes 1 to 3 restart clean | 21,337 cycles of lane 0 streaming with the partition off (8,982 registers, 443 clock gates and 18 macros unknown), 0 cycles with an unknown clamp output; lanes 1 to 3 then streamed words that matched the model | `make netsim` in `make signoff` |
+| March BIST passing on all 24 macros | passes on all 24 macros, and sets exactly the planted fault's bit | `make netsim` in `make signoff` |
+| About 80,000 instances | 50,906 synthesized cells in both levels; about 77,400 placed cells (44,641 partition, 32,791 top, 640 spare gates among them) | sign-off `size`; `final.rpt` |
 
 The project's own register skew bound of 20 ps, from the floorplan document, is
-met at both levels of release 1.1: 18 ps and 17 ps at the top's slow and fast
-corners, 13 ps and 15 ps in the partition, and the partition's registers 7 ps
-and 15 ps after the top's.
-
-ECO 1's own targets stand as goals in the ECO configurations, with bounds from
-the patch: 367 cells added, 19 removed and 647 nets drawn again in the
-partition, 121, 6 and 242 at the top. No cell of release 1.0 moved or changed
-size (sign-off `frozen`).
+met at both levels: 17 ps and 20 ps at the top's slow and fast corners, 16 ps
+and 14 ps in the partition, and the partition's registers within 1 ps of the
+top's mean arrival. Every chain's flip-flops trace back to one clock through
+the gates (`make lp-layout-check`), the scan shift simulation delivers all 18
+chains with the gates in the tree, and both final netlists are proved equal to
+the patched RTL with the gates read as enables.
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 1.1 from a clean checkout: both levels built as released, ECO 1
-  applied to both, SIGNOFF PASS on both ECO configurations in one `make
-  signoff` run (`make-signoff-3`), with the frozen tables held against the
-  released databases, zero router violations, the DRC deck clean, LVS by
-  tracing and each ECO netlist proved equal to the patched RTL.
-- The project's own checks on the ECO netlists in that run: the scan shift
-  simulation through all 18 chains (the eight new flip-flops stitched into
-  chains of their own domains), the reset, clamp and BIST simulations with the
-  planted fault, flat timing in every mode and corner, the targets check, the
-  hand-off views read back (23 of 23) and the clamp check.
-- The ECO 1 tests of the patched testbench pass at both levels and fail on the
-  release RTL; the release's twelve runs pass unchanged on the patched RTL,
-  and the patched model gives the release's vector sets byte for byte.
-- The findings of the review of ECO 1, and of the review of release 1.0 (the
-  worst paths in record `signoff-eco1`, the merged picture above), are
-  closed.
-- CI adds ECO 1 at both levels, its equivalence and the patched RTL's bench
-  with mutants; it passes 22 of 22 steps in 32 minutes on a fresh clone, on a
-  machine shared with a whole sign-off run (run `ci-2`).
+- Release 1.2 from a clean checkout: release 1.1's layouts rebuilt with GDS
+  byte-identical to `make-signoff-3`, then release 1.2 at both levels to GDS,
+  SIGNOFF PASS on `rxcfg_sc-lp` and `rxcfg-lp` with the power goals met, and
+  every project check on release 1.2's netlists: equivalence, the gating
+  check, the floorplan and scan check, the supply-source check, the scan
+  shift, reset, clamp and BIST simulations with the planted fault, flat
+  timing, the targets check, and the hand-off views read back with the clamp
+  check (`make-signoff-4`).
+- The measures of the issue of release 1.2, each planned from the baseline
+  (record `power-baseline`) and measured after (record `signoff-lp`): clock
+  gating in synthesis (5.4 mW in the partition, 2.1 mW at the top), the tree
+  with the gates (1.1 and 0.4 mW), cell recovery after routing (under
+  0.1 mW, since the datapath draws little), 640 spare gates over every region
+  (under 1 uW of leakage).
+- The findings of the review of release 1.2 (L1 to L11 in the design review),
+  and of the review of release 1.1: the worst paths of each level and of flat
+  timing are in record `signoff-lp`, and the partition's read-back cone from
+  `rst_sc_n` is synthesized and placed with the rest and is no longer among
+  the worst paths.
+- CI runs release 1.2's flow at full size through detailed routing at both
+  levels, its early runs, equivalence, the gating, floorplan and supply
+  checks, and the patched RTL's bench, coverage and mutants (run `ci-3`).
 
 Open, and accepted for this release:
 
 - Mutants that the draws leave alive, and branches left uncovered, are listed
   with their causes in the test plan ([tb/README.rst](tb/README.rst)). The
-  one that ECO 1's edit of the symbol plan adds (a bit of the PTRS reference
-  of symbol 3) is argued equivalent there; its proof timed out. No bench of
-  the partition's own, driven at its ports, was written, so the streamer's
-  strobe-spacing survivor stays out of reach.
-- The write of `lte_crs_alt` across a grant's acceptance is tested on lane 0
-  only, and no test queues grants behind a full bank while the bit is
-  written. The ports cannot show the cycle in which a write lands, so that
-  test shows the bit entering the snapshot in the same cycle as another
-  setting, not the cycle itself.
-- The partition's worst setup path is now ECO 1's read-back path from the
-  reset input, +0.035 ns against the release's +0.054 ns (record
-  `signoff-eco1` gives the cause and the first remedy).
+  testbench is locked for this release, so the write of `lte_crs_alt` across a
+  grant's acceptance stays tested on lane 0 only, and no test queues grants
+  behind a full bank while the bit is written.
+- The top's register skew at the fast corner is 19.5 ps against 20 ps, after
+  the routed-database stage's balancing (record `lp-layout-1`). The tree
+  builder copies gates below the 8 flip-flops of the synthesis rule (443
+  gates in the partition for 247 synthesized); their cost is in the measured
+  power.
+- Flat timing's worst setup path, the top's output `grant_ready` from the core
+  reset synchronizer, has +4.9 ps, while the top's own sign-off reads no path
+  under +32.5 ps; the difference was not traced.
 - Power and drop figures rest on the memories' typical-only views and the
   specification's memory power, and are estimates.
 
@@ -143,11 +145,15 @@ them.
 | `make eco-src eco-vectors` | the patched RTL, model and testbench in `build/eco1/src/`, and the patched model's vectors |
 | `make eco-synth eco-sc eco-views-sc eco-top eco-gds` | ECO 1 on the released databases of both levels, to GDS and views (see `tools/README.rst`) |
 | `make eco-equiv`, `make eco-handoff eco-handoff-check eco-clamp-check` | the ECO netlists against the patched RTL; release 1.1's hand-off views, read back |
-| `make signoff` | release 1.1: both levels to GDS as released, ECO 1 on both, sign-off of the ECO configurations, then equivalence, scan, netlist, flat timing, targets and hand-off checks on the ECO netlists, with a summary in `build/signoff_summary.txt`; it passes only on SIGNOFF PASS at both levels |
+| `make lp-synth`, `make lp-sc`, `make lp-top` | release 1.2: synthesis with clock gating of both levels, the partition to GDS and views, the top to GDS, in `build/lp/` |
+| `make lp-X` | any rule above on release 1.2's files, such as `make lp-equiv-final`, `make lp-layout-check`, `make lp-handoff lp-handoff-check` |
+| `make gating-check`, `make supply-check`, `make power-baseline power-lp` | release 1.2's gates against synchronous resets and resets in their enables; its supply sources against release 1.1's; the power split of release 1.1's and 1.2's sign-off runs |
+| `make signoff` | release 1.2: release 1.1's layouts of both levels held to the GDS of `make-signoff-3`, release 1.2 at both levels to GDS, sign-off of its configurations, then equivalence, gating, floorplan, supply, scan, netlist, flat timing, targets and hand-off checks on its netlists, with a summary in `build/signoff_summary.txt`; it passes only on SIGNOFF PASS at both levels |
+| `make signoff-1.1` | release 1.1's own sign-off as before (`build/signoff_1.1_summary.txt`) |
 | `make signoff-base` | release 1.0's own configurations and checks on the released layouts (`build/signoff_base_summary.txt`) |
-| `make worst-paths`, `make image-merged` | the worst-path tables of the run records; the merged picture |
+| `make worst-paths`, `make image-merged` | the worst-path tables of the run records; the merged picture (release 1.2's with `MERGED_GDS=build/lp/rxcfg/final/rxcfg.gds MERGED_IMAGE=doc/images/rxcfg_lp_merged.png`) |
 | `make handoff`, `make handoff-check`, `make clamp-check` | views of both levels for chip integration in `build/handoff/`, each read back; the power intent held to the final top netlist |
-| `signoff run signoff/rxcfg_sc_eco1.toml`, then `signoff/rxcfg_eco1.toml` | sign-off of release 1.1, the partition first (`rxcfg_sc.toml` and `rxcfg.toml` for release 1.0) |
+| `signoff run signoff/rxcfg_sc_lp.toml`, then `signoff/rxcfg_lp.toml` | sign-off of release 1.2, the partition first (`rxcfg_sc_eco1.toml` and `rxcfg_eco1.toml` for release 1.1, `rxcfg_sc.toml` and `rxcfg.toml` for release 1.0) |
 | `bash .ci/run` | what CI runs on every change |
 
 Outputs go to `build/`, which may be a link to a scratch disk and may outlive
@@ -162,12 +168,12 @@ still redoes its stages once.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels as released (locked), one module a file |
-| `eco/` | ECO 1: patches of the RTL, model and testbench, the registers it touches, the patched design descriptions |
+| `eco/` | ECO 1: patches of the RTL, model and testbench, the registers it touches, the patched design descriptions (release 1.2 builds from the same patched sources) |
 | `tb/` | the top-level testbench, its test plan and the macro models |
 | `model/` | the reference model, its tests and the vector generator |
 | `tests/` | vectors, figures typed in from the standards, netlist benches |
 | `constraints/` | SDC of every mode at both levels |
-| `flow/` | the layout scripts, shared stages and one folder a level |
+| `flow/` | the layout scripts, shared stages and one folder a level; `flow/lp/` holds release 1.2's own stages and steps |
 | `upf/` | power intent |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, microarchitecture, floorplan, integration notes, design review |
