@@ -71,4 +71,6 @@ signoff-lp-top-1             rxcfg     sign-off, PASS,  +0.032    0         +0.0
                                        44.40 mW
 power-baseline-1             both      power split,     n/a       n/a       n/a       n/a        n/a      n/a          ``power_baseline.rst``
                                        enables
+make-signoff-4               both      make signoff,    +0.032    0         +0.017    0          0        n/a          ``make_signoff.rst``
+                                       1.2, PASS
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

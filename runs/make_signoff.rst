@@ -132,3 +132,56 @@ release layouts whose GDS equals the clean build's, and every step passed in
   make signoff: PASS, every step passed
 
 It was not repeated on a fresh clone.
+
+Run 4: release 1.2 from a clean checkout
+----------------------------------------
+
+Run ``make-signoff-4`` was ``make signoff`` on a fresh clone of commit
+``7ca0960`` with an empty build folder. It built release 1.0 and ECO 1 at
+both levels, compared their four GDS files with those of run
+``make-signoff-3``, laid out release 1.2 at both levels, signed off its
+configurations and ran the project's checks on its netlists. Every step
+passed in 3,925 s (65 minutes)::
+
+  PASS layout (238 s)
+  PASS eco_layout (76 s)
+  PASS release_1.1_gds (0 s)
+      build/rxcfg_sc/final/rxcfg_sc.gds: OK
+      build/rxcfg/final/rxcfg.gds: OK
+      build/eco1/rxcfg_sc/final/rxcfg_sc.gds: OK
+      build/eco1/rxcfg/final/rxcfg.gds: OK
+  PASS lp_layout (226 s)
+      rxcfg_sc: Result: spare cells 360 in 36 clusters
+      rxcfg_sc: Result: recovery cell power 35.147 mW to 35.041 mW, cells 47202 to 47211
+      rxcfg: Result: spare cells 280 in 28 clusters
+      rxcfg: Result: recovery cell power 22.487 mW to 22.233 mW, cells 33860 to 33864
+  PASS signoff_rxcfg_sc_lp (1619 s)
+      SIGNOFF PASS rxcfg_sc-lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  PASS signoff_rxcfg_lp (1591 s)
+      SIGNOFF PASS rxcfg-lp: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  PASS lp_equivalence (13 s)
+  PASS layout_check (3 s)
+  PASS supply_check (1 s)
+  PASS gating_check (2 s)
+  PASS scan_sim (4 s)
+      18 chains delivered their pattern
+  PASS netsim (63 s)
+      clamp_x: 21384 cycles with the clamps holding unknown inputs, 0 with unknown clamp outputs
+      bist: PASS after 2977 core cycles (and the planted fault)
+  PASS flat_timing (33 s)
+      func  slow  setup  4.9 ps (0 failing)  hold 42.0 ps;  fast  setup 276.3 ps  hold 17.3 ps
+  PASS targets (0 s)
+      check_targets: PASS, 8 of 8 met
+  PASS handoff (56 s)
+      handoff check: 23 of 23 views pass
+      clamp check: PASS
+  make signoff: PASS, every step passed
+
+The sign-off figures equal those of the working build's runs to the last
+digit (``record`` passed 18 of 18 at the top against ``runs/signoff.csv``):
+30.453 mW and 44.403 mW, setup +35.8 ps and +32.5 ps, hold +16.5 ps and
++17.7 ps. Release 1.2's four final files (both DEF and both GDS) equal the
+working build's byte for byte. ``lock`` is not applicable in a clone that has
+no locked files beside it, as in run 3; ``signoff lock`` passes in the working
+build. ``make signoff-1.1`` was not run again: release 1.1's GDS are those of
+run 3, and its configurations and checks are unchanged.

@@ -25,8 +25,13 @@ and the workload are those of release 1.1 and are held by the locked files.
 On the workload the logic power falls by 38% in the partition (17.19 to
 10.65 mW) and by 34% for the block (27.07 to 18.00 mW); with the
 memories counted as before, the partition draws 30.45 mW and the block
-44.40 mW, against goals of 33.5 and 48.0 mW. Release 1.2 is
-STATUS_LINE
+44.40 mW, against goals of 33.5 and 48.0 mW. Release 1.2 is **signed off at
+both levels**: a clean `make signoff` of commit `7ca0960` (run
+`make-signoff-4`, 65 minutes) gave SIGNOFF PASS on `rxcfg_sc-lp` and
+`rxcfg-lp`, every project check on release 1.2's netlists passed, and release
+1.1's four GDS files came out byte-identical to those of `make-signoff-3`. Its
+design, constraints and flow are those of `7ca0960`; later commits change
+documents and records only. The pending list is empty.
 
 Release 1.1 (release 1.0 with ECO 1, which moves the second DMRS symbol of
 pos1 with l0 = 3 from 11 to 12 under the lane setting `lte_crs_alt`) was
@@ -40,7 +45,7 @@ four GDS files to those of `make-signoff-3`, byte for byte
 ## Targets and results
 
 Figures come from run `make-signoff-4`, `make signoff` on a fresh clone of
-commit `COMMIT`, which built release 1.1's layouts of both levels, held their
+commit `7ca0960`, which built release 1.1's layouts of both levels, held their
 GDS to those of `make-signoff-3`, laid out release 1.2 at both levels, ran the
 sign-off command on release 1.2's configurations, the partition first, and the
 project's own checks on release 1.2's netlists (records in `runs/`). The
