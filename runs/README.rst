@@ -73,4 +73,6 @@ power-baseline-1             both      power split,     n/a       n/a       n/a 
                                        enables
 make-signoff-4               both      make signoff,    +0.032    0         +0.017    0          0        n/a          ``make_signoff.rst``
                                        1.2, PASS
+ci-3                         both      CI, 19 of 19     n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
+                                       release 1.2
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

@@ -104,7 +104,10 @@ Closed:
   the worst paths.
 - CI runs release 1.2's flow at full size through detailed routing at both
   levels, its early runs, equivalence, the gating, floorplan and supply
-  checks, and the patched RTL's bench, coverage and mutants (run `ci-3`).
+  checks, and the patched RTL's bench, coverage and mutants; it passes 19 of
+  19 steps in 27 minutes on a fresh clone (run `ci-3`). The flows of release
+  1.0 and of ECO 1 are frozen and left CI; `make signoff-base` and `make
+  signoff-1.1` rebuild them.
 
 Open, and accepted for this release:
 
