@@ -129,7 +129,7 @@ wall time           1,941 s        1,596 s
 longest step        top's mutant   top's mutant
                     draw, 1,938 s  draw, 1,594 s
 machine             shared         not shared
-=================== ============== ============== ==============
+=================== ============== ==============
 
 The run takes 27 minutes, within the aim of 30. The longest step is still the
 top's mutant draw of the patched RTL, which is locked and the same as in

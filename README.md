@@ -31,7 +31,8 @@ both levels**: a clean `make signoff` of commit `7ca0960` (run
 `rxcfg-lp`, every project check on release 1.2's netlists passed, and release
 1.1's four GDS files came out byte-identical to those of `make-signoff-3`. Its
 design, constraints and flow are those of `7ca0960`; later commits change
-documents and records only. The pending list is empty.
+documents and records, and CI's script, which now builds the macro views
+before the early runs (run `ci-3`). The pending list is empty.
 
 Release 1.1 (release 1.0 with ECO 1, which moves the second DMRS symbol of
 pos1 with l0 = 3 from 11 to 12 under the lane setting `lte_crs_alt`) was
