@@ -121,7 +121,7 @@ partition's early run started right after synthesis and read the macro views
 of ``build/lib/`` before any rule had written them. The synthesis step now
 builds them first, and the run was stopped and made again.
 
-=================== ============== ============== ==============
+=================== ============== ==============
 figure              commit 5bc6e67 commit 8760d21
 =================== ============== ==============
 steps passed        22 of 22       19 of 19
