@@ -185,3 +185,8 @@ working build's byte for byte. ``lock`` is not applicable in a clone that has
 no locked files beside it, as in run 3; ``signoff lock`` passes in the working
 build. ``make signoff-1.1`` was not run again: release 1.1's GDS are those of
 run 3, and its configurations and checks are unchanged.
+
+Release 1.2's two GDS files (partition and top) are hashed in
+``runs/make_signoff_4.gds.sha256``, taken from run make-signoff-4's own clean
+build folder, which was still on this machine, before any work on release 1.3.
+The working build's two files have the same hashes.
