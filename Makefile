@@ -72,6 +72,31 @@ $(BUILD)/$(ECO)/vectors/done: $(ECO_SRC)/applied
 	  diff -r tests/cases/vectors/$$set $(dir $@)$$set || exit 1; done
 	touch $@
 
+# ECO 2 (release 1.3): ECO 1's copy again, with the patches of eco/eco2/ on
+# top of ECO 1's, and every vector set generated from the patched model,
+# since the first code-block flag changes all of them
+ECO2 := eco2
+ECO2_SRC := $(BUILD)/$(ECO2)/src
+ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+ECO2_VECTORS := $(BUILD)/$(ECO2)/vectors
+.PHONY: eco2-src eco2-vectors
+
+eco2-src: $(ECO2_SRC)/applied
+
+$(ECO2_SRC)/applied: $$(call stamp,$(ECO2).src,$(ECO_FROZEN) $(ECO2_PATCHES),)
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl model tb $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; done
+	touch $@
+
+eco2-vectors: $(ECO2_VECTORS)/done
+
+$(ECO2_VECTORS)/done: $(ECO2_SRC)/applied
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	$(PYTHON) $(ECO2_SRC)/model/gen_vectors.py --out $(dir $@)
+	touch $@
+
 # Macro views without power
 # Sign-off counts each macro at the specification's figure, so the views that
 # timing reads carry no power of their own.
