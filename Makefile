@@ -79,7 +79,7 @@ ECO2 := eco2
 ECO2_SRC := $(BUILD)/$(ECO2)/src
 ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
 ECO2_VECTORS := $(BUILD)/$(ECO2)/vectors
-.PHONY: eco2-src eco2-vectors
+.PHONY: eco2-src eco2-vectors eco2-vectors-bad
 
 eco2-src: $(ECO2_SRC)/applied
 
@@ -92,10 +92,39 @@ $(ECO2_SRC)/applied: $$(call stamp,$(ECO2).src,$(ECO_FROZEN) $(ECO2_PATCHES),)
 
 eco2-vectors: $(ECO2_VECTORS)/done
 
-$(ECO2_VECTORS)/done: $(ECO2_SRC)/applied
+# Every set must equal release 1.2's but for bit 58 of code block 0
+compare_vectors = $(PYTHON) scripts/compare_vectors.py --reference tests/cases/vectors \
+	--reference $(BUILD)/$(ECO)/vectors
+
+$(ECO2_VECTORS)/done: $(ECO2_SRC)/applied $(BUILD)/$(ECO)/vectors/done $$(call stamp,$(ECO2).compare,scripts/compare_vectors.py,)
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
 	$(PYTHON) $(ECO2_SRC)/model/gen_vectors.py --out $(dir $@)
+	$(compare_vectors) $(dir $@)
 	touch $@
+
+# Bad inputs: bit 58 also set on code block 1 of set r1's first grant (word 6
+# of symbol 0, line 8), and then set crs_alt missing
+ECO2_VECTORS_BAD := $(BUILD)/$(ECO2)/vectors-bad
+
+eco2-vectors-bad: $(ECO2_VECTORS)/done
+	@rm -rf $(ECO2_VECTORS_BAD) && mkdir -p $(ECO2_VECTORS_BAD)
+	cp -r $(filter-out %/done,$(wildcard $(ECO2_VECTORS)/*)) $(ECO2_VECTORS_BAD)/
+	awk 'NR == 8 && /^8/ {digit = index("0123456789abcdef", substr($$0, 2, 1)) - 1; \
+	  if (digit % 8 < 4) digit += 4; $$0 = "8" substr("0123456789abcdef", digit + 1, 1) substr($$0, 3)} {print}' \
+	  $(ECO2_VECTORS)/r1/expect_ldpc.memh > $(ECO2_VECTORS_BAD)/r1/expect_ldpc.memh
+	! cmp -s $(ECO2_VECTORS)/r1/expect_ldpc.memh $(ECO2_VECTORS_BAD)/r1/expect_ldpc.memh
+	$(compare_vectors) $(ECO2_VECTORS_BAD) > $(ECO2_VECTORS_BAD)/flag.txt; test $$? -eq 1
+	@cat $(ECO2_VECTORS_BAD)/flag.txt
+	grep -q '^FAULT r1: expect_ldpc.memh: grant 0 symbol 0 word 6: .* (bits \[58\])$$' $(ECO2_VECTORS_BAD)/flag.txt
+	test $$(grep -c '^FAULT' $(ECO2_VECTORS_BAD)/flag.txt) -eq 2
+	cp $(ECO2_VECTORS)/r1/expect_ldpc.memh $(ECO2_VECTORS_BAD)/r1/
+	rm -r $(ECO2_VECTORS_BAD)/crs_alt
+	$(compare_vectors) $(ECO2_VECTORS_BAD) > $(ECO2_VECTORS_BAD)/missing.txt; test $$? -eq 1
+	@cat $(ECO2_VECTORS_BAD)/missing.txt
+	grep -q '^FAULT crs_alt: missing from $(ECO2_VECTORS_BAD), present in $(BUILD)/$(ECO)/vectors$$' \
+	  $(ECO2_VECTORS_BAD)/missing.txt
+	test $$(grep -c '^FAULT' $(ECO2_VECTORS_BAD)/missing.txt) -eq 1
+	@echo "eco2-vectors-bad: both bad inputs failed as expected"
 
 # Macro views without power
 # Sign-off counts each macro at the specification's figure, so the views that

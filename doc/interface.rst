@@ -157,10 +157,23 @@ code block        63:62   2
                   35:21   k0
                   56:36   LLR offset
                   57      last code block of the grant
+                  58      first code block of the grant (code block 0),
+                          from release 1.3
 ================= ======= ====================================================
 
 Fields not listed are 0. Qm fields hold Qm / 2 (1 QPSK, 2 16QAM, 3 64QAM,
 4 256QAM), because Qm = 8 does not fit three bits.
+
+From release 1.3, bit 58 of a code-block word is 1 on the grant's first code
+block (code block 0, whose LLR offset is 0) and 0 on every other code block, on
+every lane. A grant with one code block therefore sets both bit 57 and bit 58.
+The flag tells the LDPC decoder where a transport block's code blocks start
+without counting words. Code blocks are sent with the symbol in which their
+LLRs start, and symbol 0 can carry none, so code block 0 can arrive at any
+symbol. For example, a grant with ``sym_start`` 2 sends it at symbol 2, or at
+symbol 3 when symbol 2 is a DMRS symbol of type 1 with two CDM groups and holds
+no data. Symbol words, whose bits 61:58 are the symbol index, and TB header
+words are unchanged. In releases 1.0 to 1.2 bit 58 of a code-block word is 0.
 
 Symbol and code-block descriptors stand in the descriptor macro as
 they are sent: symbol descriptors at addresses 0 to 13 and code-block
@@ -285,12 +298,20 @@ offset name                  type fields
 0x04   STROBE_EARLY_COUNT    RC   strobes ignored for coming too early
 0x05   LANE_STATUS           RO   [3:0] available, [7:4] idle, [15:8] queue
                                   occupancy, two bits a lane
+0x06   REVISION              RO   [15:8] major, [7:0] minor release number,
+                                  0x0103 in release 1.3 (from release 1.3)
 0x08+l DROP_COUNT (lane l)   RC   grants dropped: lane unavailable, queue full or
                                   queue flushed
 ====== ===================== ==== ===================================================
 
 A domain command that the state does not allow (power-up unless off, power-down
 unless on), and any other value, completes with ``cfg_error`` and no effect.
+
+REVISION exists from release 1.3. Bits 31:16 read 0, and a write is ignored
+without error, as for ID. In releases 1.0 to 1.2 offset 0x06 is unmapped and
+completes with ``cfg_error``, so software that reads 0x0103 without an error
+knows that the code-block word carries the first code-block flag (bit 58).
+Offset 0x07 stays unmapped, and the lane windows are unchanged.
 
 Lane registers
 ^^^^^^^^^^^^^^

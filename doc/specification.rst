@@ -403,6 +403,18 @@ symbol's offset word, then TB header words 0 to 3), and the LDPC bus is idle for
 one cycle between the symbol descriptor and the first TB header word. No two
 reads ever contend for a port.
 
+Each code-block descriptor flags the last code block of the grant, and from
+release 1.3 it also flags the first (code block 0, whose LLR offset is 0) in
+bit 58, on every lane. A grant with one code block carries both flags in its
+only descriptor. The LDPC decoder then knows where a transport block's code
+blocks start without counting words. This matters because code block 0 is sent
+with the symbol in which its LLRs start, which is not always symbol 0. The
+grant can start later (``sym_start`` above 0), or its first symbol can hold no
+data. The flag is written into the descriptor macro with the rest of the word,
+as the last-block flag is, and symbol descriptors and TB header words are
+unchanged. The word's format is given in the interface specification (LDPC
+decoder bus).
+
 The first
 beat of every bus of every lane leaves the block exactly 8 cycles after the
 strobe: the strobe is sampled at the west port at clock edge t, and the first
@@ -476,6 +488,13 @@ An access is refused with ``cfg_error`` and has no effect when it addresses a
 lane of the partition while the domain is not on, when the core domain is in
 reset, when the address is unmapped, or when it is a domain command or BIST
 start that the current state does not allow.
+
+From release 1.3 the global registers include REVISION, a read-only register at
+offset 0x06 that reads the release as major and minor number, 0x0103 in release
+1.3. Releases 1.0 to 1.2 leave offset 0x06 unmapped and refuse it with
+``cfg_error``, so software that reads 0x0103 without an error knows that the
+code-block descriptors carry the first code-block flag. The register map is
+given in the interface specification (global registers).
 
 Domain controller
 -----------------

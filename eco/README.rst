@@ -24,3 +24,36 @@ file                             contents
 The layout side is ``tools/eco1.mk``, ``flow/eco/`` and ``flow/LEVEL/eco1.tcl``,
 and the sign-off configurations are ``signoff/rxcfg_sc_eco1.toml`` and
 ``signoff/rxcfg_eco1.toml``.
+
+ECO 2
+=====
+
+ECO 2 (release 1.3) is a metal-only change on top of release 1.2. Bit 58 of
+the LDPC bus's code-block word flags the grant's first code block, and a
+read-only global register REVISION at offset 0x06 reads the release, 0x0103
+(specification, strobes and streaming; interface specification, LDPC decoder
+bus and global registers). ``make eco2-src`` copies the release's RTL, model
+and testbench to ``build/eco2/src/`` and applies ECO 1's patches and then those
+of ``eco/eco2/``.
+
+================================ =================================================
+file                             contents
+================================ =================================================
+``eco2/rtl.patch``               the flag, decoded from the descriptor address as
+                                 code block 0's word is written, and REVISION in
+                                 the global registers
+``eco2/model.patch``             both in the reference model, with their unit
+                                 tests
+``eco2/design.json``,            the patched design of each level for the
+``eco2/rxcfg_sc.json``           sign-off command, with the testbench reading
+                                 its sets from ``build/eco2/vectors``
+================================ =================================================
+
+The flag changes every vector set, so ``make eco2-vectors`` writes all seven
+sets from the patched model into ``build/eco2/vectors/`` and then runs
+``scripts/compare_vectors.py``. It checks each set against release 1.2's, in
+``tests/cases/vectors`` and ``build/eco1/vectors``, and fails on a missing set
+or on any difference but bit 58 of code block 0's word, which must be set.
+``make eco2-vectors-bad`` shows it failing on a flag set on code block 1 and on
+a missing set. The model's own test of the committed sets clears the flag
+before it compares.
