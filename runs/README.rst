@@ -75,4 +75,6 @@ make-signoff-4               both      make signoff,    +0.032    0         +0.0
                                        1.2, PASS
 ci-3                         both      CI, 19 of 19     n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
                                        release 1.2
+flat-timing-1                both      flat timing,     +0.023    0         +0.017    n/a        n/a      n/a          ``flat_timing_1.rst``
+                                       release 1.2
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

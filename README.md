@@ -59,7 +59,7 @@ drop, paths through a memory) are estimates.
 | `clk_core` 1.05 GHz at SS, 0.63 V, 100 C | setup slack +0.032 ns top, +0.036 ns partition; every mode and corner met, the gates' enables among them | sign-off `rxcfg-lp`, `rxcfg_sc-lp` |
 | `clk_cfg` 400 MHz, asynchronous; scan shift 100 MHz | met in every mode; crossings pass with their listed schemes | sign-off `rxcfg-lp` |
 | Uncertainty 30 ps / 75 ps setup, 8 ps hold | in every SDC; `sdc` check passes | sign-off, both levels |
-| Modes `func`, `func_sc_off`, `scan_shift`, `bist` | all four timed at SS, TT, FF; hold slack +0.017 ns worst at both levels; flat timing across both levels +4.9 ps setup, +17.3 ps hold | sign-off, both levels; `make flat-timing` |
+| Modes `func`, `func_sc_off`, `scan_shift`, `bist` | all four timed at SS, TT, FF; hold slack +0.017 ns worst at both levels; flat timing across both levels +22.6 ps setup, +17.3 ps hold | sign-off, both levels; `make flat-timing`, record `flat-timing-1` |
 | Port budgets 380 / 430 / 475 ps, 1.25 ns | as given, from the mean clock arrival; port skew 10 ps top, 9 ps partition | sign-off, both levels |
 | Strobe to first east word at most 8 cycles, equal for every lane | 8 cycles on every bus of every lane | testbench `workload` |
 | Full-band commit within 412 cycles (W = 16) | 265 cycles | testbench `workload` |
@@ -122,9 +122,15 @@ Open, and accepted for this release:
   builder copies gates below the 8 flip-flops of the synthesis rule (443
   gates in the partition for 247 synthesized); their cost is in the measured
   power.
-- Flat timing's worst setup path, the top's output `grant_ready` from the core
-  reset synchronizer, has +4.9 ps, while the top's own sign-off reads no path
-  under +32.5 ps; the difference was not traced.
+- Sign-off's timer counts a port budget from the late arrival at the register
+  nearest the mean for setup and from the early one for hold, so at the slow
+  corner the top's output slacks read about 34 ps kinder than the mean gives
+  and its input slacks about 34 ps harsher. Flat timing counts every budget
+  from the mean itself and reads `grant_ready` at +32.7 ps, against +89.2 ps
+  at sign-off (record `flat-timing-1`).
+- In flat timing the partition's registers are clocked 20 ps ahead of the
+  top's, while the top's balance report, which adds the partition view's late
+  bound of insertion to the pin's arrival, puts them at the top's mean.
 - Power and drop figures rest on the memories' typical-only views and the
   specification's memory power, and are estimates.
 
