@@ -142,6 +142,10 @@ define flat_estimate
 	@grep -h '^Result' $(basename $(2)).log
 endef
 
+# Budgets counted from the mean clock arrival since release 1.3. Release 1.2's
+# script stays in flow/common, whose content every layout stage's stamp covers.
+FLAT_SCRIPT ?= flow/sta/flat_timing.tcl
+
 # flat_command MODE, CORNER, TOP SDC, OUTPUT FOLDER: one mode at one corner
 define flat_command
 ( mkdir -p $(4) && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUT_DIR=$(4) \
@@ -150,7 +154,7 @@ define flat_command
 	  FLAT_TOP_NETLIST=$(FLAT_NETLIST_TOP) FLAT_BLOCK_NETLIST=$(FLAT_NETLIST_SC) \
 	  FLAT_TOP_SPEF=$(FLAT_SPEF_TOP_$(2)) FLAT_BLOCK_SPEF=$(FLAT_SPEF_SC_$(2)) \
 	  FLAT_CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) \
-	  $(PNR) -threads 1 -exit flow/common/flat_timing.tcl > $(4)/flat.log 2>&1 )
+	  $(PNR) -threads 1 -exit $(FLAT_SCRIPT) > $(4)/flat.log 2>&1 )
 endef
 
 define flat_session
@@ -185,8 +189,9 @@ endif
 $(FLAT_SESSIONS): flat-estimate
 	$(call flat_session,$(word 2,$(subst -, ,$@)),$(word 3,$(subst -, ,$@)),constraints/$(TOP)_$(word 2,$(subst -, ,$@)).sdc,$(FLAT_DIR)/$(word 2,$(subst -, ,$@))/$(word 3,$(subst -, ,$@)))
 
-# Bad inputs: a mode without constraints, a corner without its libraries, and
-# constraints that name a port the design does not have
+# Bad inputs: a mode without constraints, a corner without its libraries,
+# constraints that name a port the design does not have, and a port budget
+# counted from a clock pin other than the register nearest the mean arrival
 FLAT_SELFTEST := $(FLAT_DIR)/selftest
 
 flat-timing-selftest: flat-estimate
@@ -198,6 +203,11 @@ flat-timing-selftest: flat-estimate
 	  $(abspath constraints/$(TOP)_func.sdc) > $(FLAT_SELFTEST)/bad_command.sdc
 	! $(call flat_command,func,slow,$(FLAT_SELFTEST)/bad_command.sdc,$(FLAT_SELFTEST)/bad_command)
 	grep -q 'mode func: .*no_such_port' $(FLAT_SELFTEST)/bad_command/flat.log
+	printf 'source %s\nset_output_delay -clock clk_core -reference_pin [get_pins u_sc_clock_gate.u_icg/CLK] -add_delay 0 [get_ports grant_ready]\n' \
+	  $(abspath constraints/$(TOP)_func.sdc) > $(FLAT_SELFTEST)/other_reference.sdc
+	! $(call flat_command,func,slow,$(FLAT_SELFTEST)/other_reference.sdc,$(FLAT_SELFTEST)/other_reference)
+	grep -q 'mode func: .*set_output_delay: reference pin u_sc_clock_gate.u_icg/CLK is not the register nearest' \
+	  $(FLAT_SELFTEST)/other_reference/flat.log
 	@echo "flat-timing-selftest: every bad input failed as expected"
 
 # The fast corner's sequential RVT library is named wrongly
