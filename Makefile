@@ -160,6 +160,7 @@ include tools/pnr_top.mk
 include tools/handoff.mk
 include tools/eco1.mk
 include tools/lp.mk
+include tools/eco2.mk
 
 # Netlist simulations that sign-off does not run: reset, clamps and BIST
 include tools/netsim.mk

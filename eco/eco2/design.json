@@ -106,7 +106,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +vector_root=build/eco2/vectors",
-      "+test=basic +vector_root=build/eco2/vectors",
+      "+test=basic +vector_root=build/eco2/vectors +next=first_cb",
       "+test=basic +vector_root=build/eco2/vectors +vectors=r1 +next=crs_alt +next_root=build/eco2/vectors",
       "+test=reset_core +vector_root=build/eco2/vectors",
       "+test=reset_cfg +vector_root=build/eco2/vectors",
