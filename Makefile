@@ -126,6 +126,33 @@ eco2-vectors-bad: $(ECO2_VECTORS)/done
 	test $$(grep -c '^FAULT' $(ECO2_VECTORS_BAD)/missing.txt) -eq 1
 	@echo "eco2-vectors-bad: both bad inputs failed as expected"
 
+# The splice must refuse routing of the changed nets that reaches above M4:
+# the partition's routed DEF with the first M3 wire of a changed net moved to
+# M5. The trim must refuse a lost pin that no wire reaches.
+ECO2_WIRING_BAD := $(BUILD)/$(ECO2)/wiring-bad
+ECO2_ROUTE_SC := $(BUILD)/$(ECO2)/rxcfg_sc
+
+.PHONY: eco2-wiring-bad
+eco2-wiring-bad:
+	@test -f $(ECO2_ROUTE_SC)/route/routed.def || { echo "eco2-wiring-bad: no routed DEF, run make eco2-sc first"; exit 1; }
+	@rm -rf $(ECO2_WIRING_BAD) && mkdir -p $(ECO2_WIRING_BAD)
+	net=$$(awk '$$1 == "route" && $$2 ~ /^eco2_/ {print $$2; exit}' $(ECO2_ROUTE_SC)/route/changes.txt) && test -n "$$net" && \
+	  awk -v net="$$net" '$$1 == "-" && $$2 == net {inside = 1} inside && !done && / M3 \(/ {sub(/ M3 \(/, " M5 ("); done = 1} \
+	  inside && /;$$/ {inside = 0} {print}' $(ECO2_ROUTE_SC)/route/routed.def > $(ECO2_WIRING_BAD)/routed.def
+	! $(PYTHON) scripts/eco_wiring.py splice $(ECO2_ROUTE_SC)/trim/trimmed.def $(ECO2_WIRING_BAD)/routed.def \
+	  $(ECO2_ROUTE_SC)/route/changes.txt --kept $(ECO2_ROUTE_SC)/route/kept.txt --out $(ECO2_WIRING_BAD)/eco.def \
+	  --report $(ECO2_WIRING_BAD)/splice.txt 2> $(ECO2_WIRING_BAD)/splice.err
+	@cat $(ECO2_WIRING_BAD)/splice.err
+	grep -q "routing changed .* above M4" $(ECO2_WIRING_BAD)/splice.err
+	sed 's/^lost \(\S*\) \(\S*\) \(\S*\) [0-9]* [0-9]* [0-9]* [0-9]*$$/lost \1 \2 \3 0 0 1 1/' $(ECO2_ROUTE_SC)/patch/changes.txt \
+	  > $(ECO2_WIRING_BAD)/changes.txt
+	awk '$$1 == "lost" {print $$2}' $(ECO2_ROUTE_SC)/patch/changes.txt | sort -u > $(ECO2_WIRING_BAD)/lost.txt
+	! $(PYTHON) scripts/eco_wiring.py trim $(ECO2_ROUTE_SC)/patch/edit.def $(ECO2_WIRING_BAD)/changes.txt \
+	  --out $(ECO2_WIRING_BAD)/trimmed.def --report $(ECO2_WIRING_BAD)/trim.txt 2> $(ECO2_WIRING_BAD)/trim.err
+	@cat $(ECO2_WIRING_BAD)/trim.err
+	grep -q "no branch to its lost pins was found" $(ECO2_WIRING_BAD)/trim.err
+	@echo "eco2-wiring-bad: both bad inputs failed as expected"
+
 # Macro views without power
 # Sign-off counts each macro at the specification's figure, so the views that
 # timing reads carry no power of their own.

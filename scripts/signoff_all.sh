@@ -1,19 +1,25 @@
 #!/usr/bin/env bash
 # Both levels from their sources to GDS, sign-off of each, and the project's own checks.
-# "lp" (release 1.2, the default) builds release 1.1's layouts, compares their
-# GDS with those of run make-signoff-3, lays out release 1.2 and signs off its
-# configurations; "eco1" signs off release 1.1 (ECO 1 on the released
-# layouts); "base" signs off release 1.0's own.
+# "eco2" (release 1.3, the default) builds release 1.2's layouts, compares
+# their GDS with those of run make-signoff-4, makes ECO 2 on them in metal
+# only and signs off its configurations; "lp" signs off release 1.2 (its
+# release 1.1 layouts held to make-signoff-3's GDS); "eco1" signs off release
+# 1.1 (ECO 1 on the released layouts); "base" signs off release 1.0's own.
 set -u
 cd "$(dirname "$0")/.."
 PYTHON=${PYTHON:-python3}
 
-release=${1:-lp}
+release=${1:-eco2}
 build=${BUILD:-build}
 make=${MAKE:-make}
 case $release in
-  lp)
+  eco2)
     summary=$build/signoff_summary.txt
+    layouts=$build/eco2
+    configs=(rxcfg_sc_eco2 rxcfg_eco2)
+    ;;
+  lp)
+    summary=$build/signoff_1.2_summary.txt
     layouts=$build/lp
     configs=(rxcfg_sc_lp rxcfg_lp)
     ;;
@@ -28,7 +34,7 @@ case $release in
     configs=(rxcfg_sc rxcfg)
     ;;
   *)
-    echo "signoff_all: unknown release $release (lp, eco1 or base)"
+    echo "signoff_all: unknown release $release (eco2, lp, eco1 or base)"
     exit 2
     ;;
 esac
@@ -132,6 +138,14 @@ lp_figures() {
   done
 }
 
+eco2_figures() {
+  for level in rxcfg_sc rxcfg; do
+    grep -h -E 'slow setup WNS|fast hold WNS|router violations' "$layouts/$level/final/final.rpt" \
+      | sed "s/^/$level: /" || return 1
+    grep -h -E '^nets rerouted' "$layouts/$level/splice/splice.txt" | sed "s/^/$level: /" || return 1
+  done
+}
+
 identity_figures() {
   cat "$1"
   ! grep -q -v ': OK$' "$1"
@@ -150,9 +164,13 @@ step layout layout_figures "$make" lib synth final-sc views-sc final-top gds-top
 if [ "$release" != base ] && [ "$failed" -eq 0 ]; then
   step eco_layout eco_figures "$make" eco-src eco-vectors eco-synth eco-cones eco-sc eco-views-sc eco-top eco-gds
 fi
-if [ "$release" = lp ] && [ "$failed" -eq 0 ]; then
+if { [ "$release" = lp ] || [ "$release" = eco2 ]; } && [ "$failed" -eq 0 ]; then
   step release_1.1_gds identity_figures sha256sum -c runs/make_signoff_3.gds.sha256
   step lp_layout lp_figures "$make" lp
+fi
+if [ "$release" = eco2 ] && [ "$failed" -eq 0 ]; then
+  step release_1.2_gds identity_figures sha256sum -c runs/make_signoff_4.gds.sha256
+  step eco2_layout eco2_figures "$make" eco2-src eco2-vectors eco2-synth eco2
 fi
 if [ "$failed" -gt 0 ]; then
   record "make signoff: FAIL, no layout, so nothing else was run"
@@ -167,6 +185,9 @@ done
 
 if [ "$release" = eco1 ]; then
   step eco_equivalence equivalence_figures "$make" eco-equiv
+elif [ "$release" = eco2 ]; then
+  step eco2_equivalence equivalence_figures "$make" eco2-equiv-final
+  step gating_check check_figures "$make" eco2-gating-check
 elif [ "$release" = lp ]; then
   step lp_equivalence equivalence_figures "$make" lp-equiv-final
   step layout_check check_figures "$make" lp-layout-check
@@ -175,8 +196,12 @@ elif [ "$release" = lp ]; then
 fi
 step scan_sim scan_figures "$make" scan-sim SCAN_NETLIST_TOP="$final_top.v" SCAN_NETLIST_SC="$final_sc.v" \
   SCAN_SIM_DIR="$layouts/rxcfg/scan_sim"
+netsim_vectors=()
+if [ "$release" = eco2 ]; then
+  netsim_vectors=(NETSIM_VECTORS="$layouts/vectors/workload")
+fi
 step netsim netsim_figures "$make" netsim NETLIST_TOP="$final_top.v" NETLIST_SC="$final_sc.v" \
-  NETSIM_DIR="$layouts/netsim"
+  NETSIM_DIR="$layouts/netsim" "${netsim_vectors[@]}"
 step flat_timing flat_figures "$make" flat-timing FLAT_DIR="$layouts/flat" \
   FLAT_NETLIST_TOP="$final_top.v" FLAT_NETLIST_SC="$final_sc.v" \
   FLAT_DEF_TOP="$final_top.def" FLAT_DEF_SC="$final_sc.def" \
@@ -185,6 +210,8 @@ step flat_timing flat_figures "$make" flat-timing FLAT_DIR="$layouts/flat" \
 step targets targets_figures "$PYTHON" scripts/check_targets.py "$layouts"
 if [ "$release" = eco1 ]; then
   step handoff handoff_figures "$make" eco-handoff-check eco-clamp-check
+elif [ "$release" = eco2 ]; then
+  step handoff handoff_figures "$make" eco2-handoff-check eco2-clamp-check
 elif [ "$release" = lp ]; then
   step handoff handoff_figures "$make" lp-handoff-check lp-clamp-check
 fi

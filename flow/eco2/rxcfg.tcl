@@ -91,7 +91,8 @@ connect ${d}_inv_0 A release _07509_
 connect ${d}_inv_0 Y net eco2_revision_data0_n
 connect ${d}_nand2_0 A net eco2_revision_data0_n
 connect ${d}_nand2_0 B net eco2_revision_read_n
-connect ${d}_nand2_0 Y pin {u_regs.response_rdata[0]$_SDFF_PP0_ D}
+connect ${d}_nand2_0 Y net eco2_revision_data0
+connect {u_regs.response_rdata[0]$_SDFF_PP0_} D net eco2_revision_data0
 connect rebuffer11298 A tie_of $d low
 
 # Read data bit 1: a NAND of the OA332's output and not read, in place of its inverter
