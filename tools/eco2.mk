@@ -60,13 +60,22 @@ $(ECO2_DIR)/$(1)/route/changes.txt: $(ECO2_DIR)/$(1)/route/first.def
 	$(PYTHON) scripts/eco_wiring.py free $(ECO2_DIR)/$(1)/trim/trimmed.def $(ECO2_DIR)/$(1)/patch/changes.txt \
 	  $(ECO2_DIR)/$(1)/route/first_check.rpt --out $$@
 
-$(ECO2_DIR)/$(1)/route/routed.def: $(ECO2_DIR)/$(1)/route/changes.txt
+$(ECO2_DIR)/$(1)/route/second.def: $(ECO2_DIR)/$(1)/route/changes.txt
 	$$(call eco2_stage,$(1),flow/eco2/route.tcl,,route2,ECO2_TRIMMED_DEF=$(ECO2_DIR)/$(1)/trim/trimmed.def ECO2_CHANGES=$$< \
+	  ECO2_ROUTED_DEF=$$@ ECO2_CHECK=$(ECO2_DIR)/$(1)/route/second_check.rpt ECO2_DIR=$(ECO2_DIR)/$(1)/route)
+
+# And a third, the same again beside the second one's violations
+$(ECO2_DIR)/$(1)/route/changes3.txt: $(ECO2_DIR)/$(1)/route/second.def
+	$(PYTHON) scripts/eco_wiring.py free $(ECO2_DIR)/$(1)/trim/trimmed.def $(ECO2_DIR)/$(1)/route/changes.txt \
+	  $(ECO2_DIR)/$(1)/route/second_check.rpt --out $$@
+
+$(ECO2_DIR)/$(1)/route/routed.def: $(ECO2_DIR)/$(1)/route/changes3.txt
+	$$(call eco2_stage,$(1),flow/eco2/route.tcl,,route3,ECO2_TRIMMED_DEF=$(ECO2_DIR)/$(1)/trim/trimmed.def ECO2_CHANGES=$$< \
 	  ECO2_ROUTED_DEF=$$@ ECO2_CHECK=$(ECO2_DIR)/$(1)/route/check.rpt ECO2_DIR=$(ECO2_DIR)/$(1)/route)
 
 $(ECO2_DIR)/$(1)/splice/eco.def: $(ECO2_DIR)/$(1)/route/routed.def
 	@mkdir -p $$(dir $$@)
-	$(PYTHON) scripts/eco_wiring.py splice $(ECO2_DIR)/$(1)/trim/trimmed.def $$< $(ECO2_DIR)/$(1)/route/changes.txt \
+	$(PYTHON) scripts/eco_wiring.py splice $(ECO2_DIR)/$(1)/trim/trimmed.def $$< $(ECO2_DIR)/$(1)/route/changes3.txt \
 	  --kept $(ECO2_DIR)/$(1)/route/kept.txt --out $$@ --report $$(dir $$@)splice.txt
 
 $(ECO2_DIR)/$(1)/splice/splice.odb: $(ECO2_DIR)/$(1)/splice/eco.def
@@ -130,3 +139,51 @@ eco2-synth: $(ECO2_SRC)/applied
 
 eco2-equiv-final: $(ECO2_SRC)/applied
 	$(ECO2_MAKE) equiv-final
+
+# The release's checks on ECO 2's final files, which the release's own rules
+# must take as they are
+ECO2_OLD = $(foreach ext,odb v def spef gds,-o $(ECO2_FINAL_SC).$(ext) -o $(ECO2_FINAL_TOP).$(ext)) \
+  $(foreach corner,ss tt ff,-o $(ECO2_ABSTRACT_DIR)/$(PARTITION)_$(corner).lib) -o $(ECO2_ABSTRACT_DIR)/$(PARTITION).lef
+
+.PHONY: eco2-handoff-check eco2-clamp-check eco2-gating-check
+eco2-handoff-check: $(ECO2_SRC)/applied
+	$(ECO2_MAKE) $(ECO2_OLD) handoff-check
+
+eco2-clamp-check: $(ECO2_SRC)/applied
+	$(ECO2_MAKE) $(ECO2_OLD) clamp-check
+
+eco2-gating-check:
+	$(MAKE) --no-print-directory gating-check GATING_SC=$(ECO2_SC)/synth/synth.v GATING_TOP=$(ECO2_TOP)/synth/synth.v
+
+# The targets check reads the top's outline report beside the final reports
+eco2-top: $(ECO2_TOP)/outline/outline.rpt
+
+$(ECO2_TOP)/outline/outline.rpt: $(LP_BUILD)/$(TOP)/outline/outline.rpt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Worst slow-corner setup slack through every net that the ECO taps, on
+# release 1.2's final layout and on the ECO's, and through the ECO's new nets
+# tap_slack LEVEL, RESULTS FOLDER, NETS, OUTPUT
+define tap_slack
+	RESULTS_DIR=$(2) DESIGN_NAME=$(1) SDC_FILE=$($(1)_SDC) \
+	  ADDITIONAL_LEFS="$($(1)_ECO2_LEFS)" ADDITIONAL_LIBS="$($(1)_ECO2_LIBS)" LOAD_STAGE=final \
+	  ABSTRACT_DIR=$(ECO2_ABSTRACT_DIR) ABSTRACT_CORNER=ss CLOCK_TREE_BUILT=1 CORNERS="$($(1)_CORNERS)" \
+	  ECO2_SLACK_NETS=$(3) ECO2_SLACK_OUT=$(4) \
+	  $(PNR) -exit flow/eco2/tap_slack.tcl > $(4:.txt=.log) 2>&1 || { tail -20 $(4:.txt=.log); exit 1; }
+endef
+
+.PHONY: eco2-tap-slack
+eco2-tap-slack:
+	for level in $(PARTITION) $(TOP); do \
+	  awk '($$1 == "gain" || $$1 == "lost") && $$2 !~ /^(spare|eco2)_/ {print $$2}' $(ECO2_DIR)/$$level/patch/changes.txt \
+	    | sort -u > $(ECO2_DIR)/$$level/tapped_nets.txt; \
+	  awk '$$1 == "route" && $$2 ~ /^eco2_/ {print $$2}' $(ECO2_DIR)/$$level/patch/changes.txt \
+	    | sort -u > $(ECO2_DIR)/$$level/new_nets.txt; done
+	$(call tap_slack,$(PARTITION),$(LP_BUILD)/$(PARTITION),$(ECO2_SC)/tapped_nets.txt,$(ECO2_SC)/tap_slack_before.txt)
+	$(call tap_slack,$(PARTITION),$(ECO2_SC),$(ECO2_SC)/tapped_nets.txt,$(ECO2_SC)/tap_slack_after.txt)
+	$(call tap_slack,$(PARTITION),$(ECO2_SC),$(ECO2_SC)/new_nets.txt,$(ECO2_SC)/new_slack.txt)
+	$(call tap_slack,$(TOP),$(LP_BUILD)/$(TOP),$(ECO2_TOP)/tapped_nets.txt,$(ECO2_TOP)/tap_slack_before.txt)
+	$(call tap_slack,$(TOP),$(ECO2_TOP),$(ECO2_TOP)/tapped_nets.txt,$(ECO2_TOP)/tap_slack_after.txt)
+	$(call tap_slack,$(TOP),$(ECO2_TOP),$(ECO2_TOP)/new_nets.txt,$(ECO2_TOP)/new_slack.txt)
+	$(PYTHON) scripts/tap_slack_table.py $(ECO2_SC) $(ECO2_TOP)
