@@ -246,16 +246,19 @@ image-merged:
 	  --lef $(MACRO_LEFS) --partition $(PARTITION) --width 900 --oversize 6 --out $(BUILD)/$(TOP)/images/merged.png
 	convert $(BUILD)/$(TOP)/images/merged.png -resize 900x -colors 64 PNG8:$(MERGED_IMAGE)
 
-# Whole sign-off from the sources. signoff: release 1.2, that is release
-# 1.1's layouts of both levels (release 1.0 to GDS, ECO 1 on both) held to the
-# GDS of run make-signoff-3, then release 1.2 at both levels, sign-off of its
-# configurations and the project's own checks on its netlists. signoff-1.1:
-# release 1.1's sign-off as before. signoff-base: release 1.0's own
-# configurations and checks on the released layouts. Figures go to
-# build/signoff_summary.txt, build/signoff_1.1_summary.txt and
-# build/signoff_base_summary.txt.
-.PHONY: signoff-base signoff-1.1
+# Whole sign-off from the sources. signoff: release 1.3, that is release
+# 1.2's layouts of both levels (release 1.0 to GDS, ECO 1 on both, release 1.2
+# anew) held to the GDS of runs make-signoff-3 and make-signoff-4, then ECO 2
+# on both levels in metal only, sign-off of its configurations and the
+# project's own checks on its netlists. signoff-1.2, signoff-1.1 and
+# signoff-base: releases 1.2, 1.1 and 1.0 signed off as before. Figures go to
+# build/signoff_summary.txt, build/signoff_1.2_summary.txt,
+# build/signoff_1.1_summary.txt and build/signoff_base_summary.txt.
+.PHONY: signoff-base signoff-1.1 signoff-1.2
 signoff:
+	BUILD=$(BUILD) MAKE="$(MAKE)" PYTHON=$(PYTHON) bash scripts/signoff_all.sh eco2
+
+signoff-1.2:
 	BUILD=$(BUILD) MAKE="$(MAKE)" PYTHON=$(PYTHON) bash scripts/signoff_all.sh lp
 
 signoff-1.1:

@@ -270,12 +270,12 @@ raised when the change was first read, and the table gives what covers each.
 ==== ============================================== ======== ========================================== ================================
 #    failing case                                   severity fix                                        covered by
 ==== ============================================== ======== ========================================== ================================
-L1   A lane setting such as ``u_regs.settings[74]`` serious  ``flow/lp/gating_except.txt`` keeps these  to be run: a check of both
-     has a synchronous reset with priority over its          registers ungated (561 bits in the         ``make gating-check`` and
-     enable. Gated, ``rst_sc_n`` must join the               partition and 239 at the top). In both     fail on a gated flip-flop with a
-     gate's enable and arrive a gate's lead (about           netlists every gated flip-flop is an       synchronous reset and on a gate
-     54 ps) and setup (about 71 ps, against 30 ps            enable register without reset (4,782 and   whose enable reaches a reset;
-     at D) ahead of the flip-flop's clock. It had            1,993 bits), and no gate's enable reaches  sign-off ``slack``
+L1   A lane setting such as ``u_regs.settings[74]`` serious  ``flow/lp/gating_except.txt`` keeps these  ``make gating-check`` (in
+     has a synchronous reset with priority over its          registers ungated (561 bits in the         ``make signoff`` and CI) on both
+     enable. Gated, ``rst_sc_n`` must join the               partition and 239 at the top). In both     levels' synthesized netlists;
+     gate's enable and arrive a gate's lead (about           netlists every gated flip-flop is an       ``make gating-check-bad`` fails
+     54 ps) and setup (about 71 ps, against 30 ps            enable register without reset (4,782 and   on both bad netlists; sign-off
+     at D) ahead of the flip-flop's clock. It had            1,993 bits), and no gate's enable reaches  ``slack``
      47.5 ps at D in release 1.1, so gated it would          a reset. The list goes by name, so
      miss by about 50 ps. Synthesis without the              ``scripts/check_gating.py`` also checks
      exception list, at one bit a gate, puts a               both synthesized netlists for either case.

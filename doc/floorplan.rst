@@ -650,6 +650,99 @@ the typical one). The stage's log reads ``Result: spare cells 360 in 36
 clusters`` for the partition and ``Result: spare cells 280 in 28 clusters``
 for the top.
 
+Spare map of release 1.3
+------------------------
+
+Release 1.3 builds its two changes from these spares and changes only M1 to
+M4 and V1 to V3. Each map is a list of connections in ``flow/eco2/`` (one
+file a level), which the ECO's first step applies to release 1.2's routed
+database before any wire is touched.
+
+The first code-block flag needs the descriptor address at 14, decoded from the
+eight address flip-flops of the lane's rate matching, and an OR with bit 58
+before the memory's BIST multiplexer. We take every address bit from its
+flip-flop's inverted output (``QN``), which drives only an inverter and a scan
+input, and never from the ``block`` counter, whose paths are the top's worst.
+Eight gates of one cluster make the decode and the OR:
+
+============ =========================================================
+spare        function
+============ =========================================================
+``nand2_0``  not(q7 and q6)
+``nand2_1``  not(q5 and q4)
+``nor2_0``   q7 to q4 high, that is address bits 7 to 4 low
+``nor2_1``   address bits 3 and 2 high
+``inv_0``    address bit 1
+``oai22_0``  not(bit 1 and q0), two inputs tied low
+``aoi22_0``  not(bits 7 to 2 as 14 has them), B1 tied low
+``ao22_0``   q58 and not(address 14), the macro path's new input
+============ =========================================================
+
+Here q is an inverted flip-flop output, so the AO22's output is the inverse of
+bit 58 or the flag, which is what the path into the BIST multiplexer carried
+before. The scan input that shares bit 58's flip-flop keeps the plain output.
+
+============= ========= ==================== =================== =====================
+lane          level     cluster (um)         moved to the flag   nets changed
+============= ========= ==================== =================== =====================
+1 (g_lane[0]) partition lane1_2_2 (169, 59)  ``_36397_`` A1      8 taps, 1 load, 8 new
+2 (g_lane[1]) partition lane2_2_4 (108, 105) ``hold8866`` A      8 taps, 1 load, 8 new
+3 (g_lane[2]) partition lane3_2_2 (58, 59)   ``hold8760`` A      8 taps, 1 load, 8 new
+0             top       west_2_3 (55, 97)    the flip-flop moves 8 taps, 1 load, 8 new
+============= ========= ==================== =================== =====================
+
+Lane 0's bit 58 reaches its multiplexer through M5 and M6, so the load can't
+leave that net without cutting wire from V4 up. There the flag's gate drives
+the old net instead, and the flip-flop and its scan load move to a new net.
+
+REVISION adds read data 0x0103 and drops the error flag for a global access at
+offset 0x06. It is decoded from the bus flip-flops' outputs in three clusters
+of the top's south band: ``south_4_0`` (112, 8) takes address bits 0 and 3 to
+7, 10 and 11, ``south_5_0`` (137, 8) bits 1, 2, 8 and 9, ``bus_valid``,
+``bus_write`` and the core reset, and ``south_3_0`` (88, 7) combines them
+next to the read data registers. Bits 2 and 3 come from their buffered copies
+(``net2044``, ``net2045``), since their flip-flop outputs start the register
+bus's worst paths. The last gate of read data bits 0, 1 and 8 is replaced in
+function: bit 1's inverter by a NAND2, bit 8's NOR2 and buffer by an OAI22,
+and bit 0's buffer by an inverter and a NAND2. The error flag takes a NOR2
+behind its old gate. The four cells that this leaves dead (``rebuffer11298``,
+``_20187_``, ``_20242_`` and ``load_slew14598``) stay in place with their
+inputs tied low by ``south_3_0``'s tie cell. The long nets between the
+clusters each get the cluster's buffer or an inverter pair. ``south_3_0``'s
+AOI22 and AO22 pins can't be reached under the wires above them, so the map
+leaves those two gates alone.
+
+Slack through every tapped net, at SS, on the flow's own constraints (``make
+eco2-tap-slack``), worst path through each before and after:
+
+========= =============================== =================== ===================
+level     tapped nets                     worst before (ps)   worst after (ps)
+========= =============================== =================== ===================
+partition 27 (address and bit 58 outputs) 447.5 (``_04867_``) 309.5 (``_04720_``)
+top       33 (lane 0, bus and reset)      100.1 (``_04263_``) 12.4 (``_17076_``)
+========= =============================== =================== ===================
+
+After the ECO the worst path through a tapped net is one of the new paths in
+most cases (into a memory's ``wd_in[58]`` or a response register). The
+largest loss on an existing path is on the core reset's inverted copy
+``_04263_``, whose path to ``u_east.ldpc_valid[1]`` falls from 100.1 to
+29.1 ps. Sign-off's figures for both levels are in the run record of release
+1.3.
+
+Spares left after release 1.3:
+
+========= ======== ======= ===== =====
+level     region   used    left  of
+========= ======== ======= ===== =====
+partition lane 1   8       112   120
+partition lane 2   8       112   120
+partition lane 3   8       112   120
+top       west     8       112   120
+top       south    25      75    100
+top       east     0       60    60
+total              57      583   640
+========= ======== ======= ===== =====
+
 Open items
 ----------
 
