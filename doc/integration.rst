@@ -9,6 +9,37 @@ north edge. This page lists what the chip around the block must provide. Bus
 formats and registers are in the Hokitika-RXCFG interface specification, and
 what the block computes is in the Hokitika-RXCFG specification.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change of release 1.2. It keeps release 1.2's
+base layers, every cell in its place, the clock tree, the pins, their order,
+the outline, and every layer from V4 up, so only the masks of M1 to M4 and
+V1 to V3 are made again at both levels. Its function adds two things, both
+built from release 1.2's spare gates:
+
+- LDPC decoder bus, code-block word: bit 58 is 1 on the grant's first code
+  block (code block 0) and 0 on every other, on every lane. A grant with one
+  code block sets bits 57 and 58. Symbol words and TB header words are
+  unchanged.
+- Global register REVISION at offset 0x06 reads 0x0103 (major 1, minor 3)
+  without ``cfg_error``, and a write to it is ignored without error. In
+  releases 1.0 to 1.2 the offset is unmapped, so software that reads 0x0103
+  without an error knows that bit 58 is present. Offset 0x07 stays unmapped.
+
+What changes for the chip:
+
+- The masks of M1 to M4 and V1 to V3 of both levels, and nothing above or
+  below them. The ports, pins, outline, M8 and M9 grid and bump map are
+  release 1.2's, and so is the partition's abstract.
+- The timing views and parasitics, written again from release 1.3's layouts
+  into ``build/eco2/handoff/`` and read back by ``make eco2-handoff-check``.
+  No port's path was touched, so the ports' timing is that of release 1.2
+  within the noise of extraction.
+- The power intent is unchanged. 57 spare gates are now in use (24 in the
+  partition, 33 at the top) and 583 are left (the floorplan document, spare
+  map of release 1.3).
+
 Release 1.2
 -----------
 
