@@ -153,6 +153,22 @@ eco2-wiring-bad:
 	grep -q "no branch to its lost pins was found" $(ECO2_WIRING_BAD)/trim.err
 	@echo "eco2-wiring-bad: both bad inputs failed as expected"
 
+# The map's edit must stop on a net with two drivers: the partition's map with
+# a spare output joined to an address flip-flop's output
+ECO2_MAP_BAD := $(BUILD)/$(ECO2)/map-bad
+
+.PHONY: eco2-map-bad
+eco2-map-bad:
+	@rm -rf $(ECO2_MAP_BAD) && mkdir -p $(ECO2_MAP_BAD)/release
+	ln -sfn "$$(realpath $(LP_BUILD)/$(PARTITION)/final/final.odb)" $(ECO2_MAP_BAD)/release/release.odb
+	{ cat flow/eco2/$(PARTITION).tcl; \
+	  echo 'connect spare_lane1_2_2_inv_1 Y pin {g_lane[0].u_lane.u_ratematch.desc_addr[1]$$_DFF_P_ QN}'; } \
+	  > $(ECO2_MAP_BAD)/map.tcl
+	! $(MAKE) --no-print-directory eco2-map-run ECO2_MAP_RUN=$(ECO2_MAP_BAD) > $(ECO2_MAP_BAD)/run.txt 2>&1
+	grep -q 'eco2: _04634_ has 2 drivers' $(ECO2_MAP_BAD)/patch/patch.log
+	@grep -h 'has 2 drivers' $(ECO2_MAP_BAD)/patch/patch.log | head -1
+	@echo "eco2-map-bad: the net with two drivers stopped the edit"
+
 # Macro views without power
 # Sign-off counts each macro at the specification's figure, so the views that
 # timing reads carry no power of their own.

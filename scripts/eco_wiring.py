@@ -354,7 +354,9 @@ def command_free(arguments):
             continue
         near = name in named or f"{name}__stub" in named
         header, pieces = split_entry("".join(lines[start:end]))
-        if not pieces or "SPECIAL" in header:
+        # Clock nets stay held, since a moved clock wire changes the tree's
+        # balance, which the frozen check does not see
+        if not pieces or "SPECIAL" in header or "USE CLOCK" in header:
             continue
         if not near and boxes:
             points = [point for piece in pieces for point in piece_geometry(piece)[1]]

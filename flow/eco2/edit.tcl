@@ -98,7 +98,7 @@ proc eco2_box {iterm} {
 }
 
 # Apply the edits: every "pin" source is read from the release before any
-# connection changes, and no spare input may stay on a tie that it left
+# connection changes. Every net whose pins changed must end with one driver.
 proc eco2_apply {changes_file} {
   set sources {}
   foreach edit $::eco2_edits {
@@ -179,6 +179,28 @@ proc eco2_apply {changes_file} {
   }
   foreach object [dict values $untouched] {
     $object setDoNotTouch 1
+  }
+
+  set faults {}
+  foreach name [lsort -unique [concat [dict keys $lost] [dict keys $gained]]] {
+    set net [$::eco2_block findNet $name]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend drivers [$bterm getName]
+      }
+    }
+    if {[llength $drivers] != 1} {
+      lappend faults "$name has [llength $drivers] drivers: [join $drivers {, }]"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "eco2: [join $faults {; }]"
   }
 
   set out [open $changes_file w]
