@@ -187,3 +187,13 @@ eco2-tap-slack:
 	$(call tap_slack,$(TOP),$(ECO2_TOP),$(ECO2_TOP)/tapped_nets.txt,$(ECO2_TOP)/tap_slack_after.txt)
 	$(call tap_slack,$(TOP),$(ECO2_TOP),$(ECO2_TOP)/new_nets.txt,$(ECO2_TOP)/new_slack.txt)
 	$(PYTHON) scripts/tap_slack_table.py $(ECO2_SC) $(ECO2_TOP)
+
+# The map's edit alone on release 1.2's partition, in a folder of its own
+.PHONY: eco2-map-run
+eco2-map-run:
+	@mkdir -p $(ECO2_MAP_RUN)/patch
+	RESULTS_DIR=$(ECO2_MAP_RUN) DESIGN_NAME=$(PARTITION) SDC_FILE=$($(PARTITION)_SDC) \
+	  ADDITIONAL_LEFS="$(MACRO_LEFS)" ADDITIONAL_LIBS="$(MACRO_LIBS)" LOAD_STAGE=release CLOCK_TREE_BUILT=1 \
+	  CORNERS="$($(PARTITION)_CORNERS)" ECO2_MAP=$(ECO2_MAP_RUN)/map.tcl \
+	  $(PNR) -exit flow/eco2/patch.tcl > $(ECO2_MAP_RUN)/patch/patch.log 2>&1
+
