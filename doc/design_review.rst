@@ -356,3 +356,79 @@ L11  ``insert_spares`` stops when a region gets no  minor    The stage also stop
      reached its final stage with                            top, as the floorplan document lists.
      ``Result: spare cells 0``.
 ==== ============================================== ======== ========================================== ================================
+
+Review of release 1.3
+---------------------
+
+Release 1.3 builds the first code-block flag and REVISION from release 1.2's
+spare gates and changes only M1 to M4 and V1 to V3. A reader with no part in
+the change read the RTL, model and testbench patches, the spare maps of both
+levels, the ECO's scripts, the sign-off configuration of the partition and
+the final layouts, and worked the cases through both netlists: an exhaustive
+evaluation of every descriptor macro's ``wd_in[58]`` cone against release
+1.2's function with bit 58 replaced by the flag (no mismatch, BIST mode too),
+3,000 biased vectors on the four response registers, the scan input of every
+flip-flop traced back (unchanged at both levels), and the cells and every
+wire from V4 up compared with release 1.2's DEFs (unchanged). The review ran
+while the layouts were being made, not before them, so its findings M1 and M2
+were fixed during it and checked on the later builds. It ran no simulation,
+timing or sign-off run of its own. M10 to M14 are the five items of the
+change's own review.
+
+==== ============================================== ======== ========================================== ================================
+#    failing case                                   severity fix                                        covered by
+==== ============================================== ======== ========================================== ================================
+M1   The top's read data bit 0 gate drove the old   serious  The map gives the gate a net of its own to ``make eco2-equiv-final`` (found
+     net of the buffer it replaced, whose output             the register. The map's edit now stops on  it); ``make eco2-map-bad``
+     stayed on it: two drivers on ``net11082``,              any changed net that does not end with
+     which fight on any global read with bit 0 set.          exactly one driver.
+     Level timing and a one-driver evaluation of
+     the cone both passed it.
+M2   The design descriptions ran no REVISION test,  serious  Both descriptions run ``+test=basic ...    sign-off ``bench`` and
+     so no simulation read offsets 0x06 and 0x07,            +next=first_cb``.                          ``mutants`` of ``rxcfg_sc-eco2``
+     and a REVISION mutant would survive.                                                               and ``rxcfg-eco2``
+M3   REVISION's taps load bus flip-flop outputs     medium   Bits 2 and 3 are taken from buffered       ``make eco2-tap-slack``;
+     with 41 to 65 um of wire: ``link_addr`` to              copies and the long inter-cluster nets get sign-off ``slack``; flat timing;
+     ``u_domain.count[0]`` falls from 112.3 to 40.5          a buffer or inverter pair. The rest stays, listed as open
+     ps and the core reset to                                every path positive.
+     ``u_east.ldpc_valid[1]`` from 110 to 29.1 ps
+     at the level. The new path into
+     ``response_error`` is the top's worst (+12.4
+     ps at the level and in flat timing).
+M4   The later routes freed any held net on M1 to   medium   Clock nets stay held. The final layouts    ``make targets-check`` (register
+     M4 near a violation, clock nets included; one           move no clock net.                         skew); reviewer's wire
+     early build moved two ``clk_core`` nets (1 ps                                                      comparison
+     of insertion).
+M5   A first sign-off record of the partition ran   medium   The recorded runs were taken on builds     runs of record ``signoff-eco2``;
+     while its outputs were rewritten; early top             that were rebuilt and compared by hash     record ``eco2-layout-1``
+     builds left router violations.                          before and after; the final router checks
+                                                             of both levels are empty.
+M6   The cells left dead at the top (``_20187_``    minor    None in this release (the leakage is a few listed as open
+     INV and ``_20242_`` NOR2) are tied low, their           nW). The wire from V4 up must stay, since
+     leakier level; dead nets keep their wire from           those masks are not made again.
+     V4 up.
+M7   The frozen layers omit V9 and Pad, which carry minor    None. The freed nets are listed in each    sign-off ``frozen``
+     no shapes; ``nets_rerouted`` bounds the count,          level's ``route/changes3.txt``.
+     not which nets.
+M8   REVISION uses 25 of the south band's spares in minor    None. The floorplan notes list the spares  the floorplan document, spare
+     three clusters; ``south_5_0`` keeps only its            left in each region.                       map of release 1.3
+     AO22.
+M9   Release 1.2's scan patterns neither cover the  note     Patterns for release 1.3 must be generated not covered here
+     new gates' faults nor expect their values.              again by the test team; the integration
+                                                             notes say so.
+M10  The taps on the top's worst path: bit 58       (own     The flag is decoded from the registered    ``make eco2-tap-slack``;
+     cannot be decoded from ``block``, whose        review)  descriptor address. ``block[5]`` to        sign-off ``slack``
+     ``block[5]`` starts the top's worst path.               ``llr_offset[16]`` reads 23.2 ps before
+                                                             and 23.3 ps after at the level.
+M11  Netlist simulations against vectors without    (own     ``make eco2-vectors`` generates every set  ``scripts/compare_vectors.py``
+     the new bit.                                   review)  from the patched model; ``make netsim``    (only bit 58 of code block 0
+                                                             reads ``build/eco2/vectors``.              differs); ``make
+                                                                                                        eco2-vectors-bad``
+M12  Release 1.2's two GDS files hashed before the  (own     ``runs/make_signoff_4.gds.sha256``,        ``make signoff`` step
+     ECO work.                                      review)  committed before any ECO file.             ``release_1.2_gds``
+M13  Touched nets with wire from V4 up.             (own     Their wire is kept whole; the router adds  sign-off ``frozen`` (V4 to M9
+                                                    review)  a stub to the new pins, and a trim stops   unchanged); ``make
+                                                             below V4.                                  eco2-wiring-bad``
+M14  CI time with two benches.                      (own     Release 1.2's bench and mutant draw left   run ``ci-4``
+                                                    review)  CI; ``make signoff-1.2`` keeps them.
+==== ============================================== ======== ========================================== ================================

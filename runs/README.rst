@@ -77,4 +77,14 @@ ci-3                         both      CI, 19 of 19     n/a       n/a       n/a 
                                        release 1.2
 flat-timing-1                both      flat timing,     +0.023    0         +0.017    n/a        n/a      n/a          ``flat_timing_1.rst``
                                        release 1.2
+eco2-layout-1                rxcfg_sc  release 1.3,     +0.032    0         +0.017    0          0        6,851        ``eco2_layout_1.rst``
+                                       ECO 2, GDS
+eco2-layout-1                rxcfg     release 1.3,     +0.012    0         +0.017    0          0        n/a          ``eco2_layout_1.rst``
+                                       ECO 2, GDS
+signoff-eco2-sc-1            rxcfg_sc  sign-off, PASS,  +0.036    0         +0.017    0          0        6,851        ``signoff_eco2.rst``
+                                       30.46 mW
+signoff-eco2-top-1           rxcfg     sign-off, PASS,  +0.033    0         +0.018    0          0        4,317        ``signoff_eco2.rst``
+                                       44.41 mW
+ci-4                         both      CI, 22 of 22     n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
+                                       release 1.3
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

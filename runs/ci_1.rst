@@ -136,3 +136,30 @@ top's mutant draw of the patched RTL, which is locked and the same as in
 ``ci-2``; it ends 1,594 s after the start here against 1,938 s on the shared
 machine of ``ci-2``, so most of that difference is the sharing. The layout
 chain of release 1.2 ends at about 500 s.
+
+CI 4: release 1.3
+-----------------
+
+Run ``ci-4`` was ``bash .ci/run`` on a fresh clone of commit ``76865fc`` with
+an empty build folder. The machine was shared: the partition's sign-off run
+``signoff-eco2-sc-1`` ran beside it for its first 25 minutes. Every step
+passed::
+
+  PASS eco2_sc (96 s)
+  PASS frozen_sc (88 s)
+  PASS eco2_top (125 s)
+  PASS frozen_top (61 s)
+  PASS equivalence (26 s)
+  PASS function_sc (1565 s)
+  PASS function_top (1742 s)
+  CI took 1747 s
+  22 passed, 0 failed
+
+The run takes 29 minutes, within the aim of 30, with one bench instead of two.
+The longest step is the top's mutant draw of release 1.3's RTL (1,742 s), whose
+``crs_alt`` run now also sweeps lanes 1 to 3 and queues grants, and which
+shared the machine. The layout chain, release 1.2 and then ECO 2 at both
+levels with their frozen checks, ends at about 700 s. Commits after
+``76865fc`` add the map's driver check (``make eco2-map-bad``), keep clock
+nets held in the later routes and change documents; CI did not run on them
+here.

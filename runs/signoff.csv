@@ -31,6 +31,22 @@ rxcfg-eco1,setup_slack_ns,0.056817
 rxcfg-eco1,synth_cells,19845
 rxcfg-eco1,timed_endpoints,45497
 rxcfg-eco1,wire_length_um,247072
+rxcfg-eco2,bench_commit_cycles,265
+rxcfg-eco2,bench_strobe_latency_cycles,8
+rxcfg-eco2,cell_area_um2,4317.08
+rxcfg-eco2,core_area_um2,34749.2
+rxcfg-eco2,die_area_um2,35609.3
+rxcfg-eco2,die_aspect_ratio,2.00162
+rxcfg-eco2,excepted_endpoints,2202
+rxcfg-eco2,exceptions,16
+rxcfg-eco2,hold_slack_ns,0.017518
+rxcfg-eco2,max_delays_ns,0.952
+rxcfg-eco2,period_ns,0.952
+rxcfg-eco2,power_mw,44.4074
+rxcfg-eco2,setup_slack_ns,0.032585
+rxcfg-eco2,synth_cells,17889
+rxcfg-eco2,timed_endpoints,45849
+rxcfg-eco2,wire_length_um,239309
 rxcfg-lp,bench_commit_cycles,265
 rxcfg-lp,bench_strobe_latency_cycles,8
 rxcfg-lp,cell_area_um2,4317.08
@@ -75,6 +91,20 @@ rxcfg_sc-eco1,setup_slack_ns,0.034936
 rxcfg_sc-eco1,synth_cells,40375
 rxcfg_sc-eco1,timed_endpoints,59427
 rxcfg_sc-eco1,wire_length_um,401415
+rxcfg_sc-eco2,bench_commit_cycles,265
+rxcfg_sc-eco2,bench_strobe_latency_cycles,8
+rxcfg_sc-eco2,cell_area_um2,6851.01
+rxcfg_sc-eco2,core_area_um2,20720.2
+rxcfg_sc-eco2,die_area_um2,21362.4
+rxcfg_sc-eco2,excepted_endpoints,0
+rxcfg_sc-eco2,exceptions,5
+rxcfg_sc-eco2,hold_slack_ns,0.016546
+rxcfg_sc-eco2,period_ns,0.952
+rxcfg_sc-eco2,power_mw,30.455
+rxcfg_sc-eco2,setup_slack_ns,0.03581
+rxcfg_sc-eco2,synth_cells,33930
+rxcfg_sc-eco2,timed_endpoints,60036
+rxcfg_sc-eco2,wire_length_um,392279
 rxcfg_sc-lp,bench_commit_cycles,265
 rxcfg_sc-lp,bench_strobe_latency_cycles,8
 rxcfg_sc-lp,cell_area_um2,6851.01

@@ -13,35 +13,41 @@ switched rail VDD_SC, and the rest of the block stays on VDD_AO.
 
 The regions and macros are easier to tell apart in [the region picture](doc/images/rxcfg_regions.png).
 
-**Release 1.2** has the function of release 1.1 and draws less power. It is
-laid out anew on new base layers, pin-compatible with release 1.1: the
-outline, pins, pin order, M8 and M9 grid and bump map are release 1.1's, so
-chip integration takes it as a drop-in replacement. Synthesis gates the
-enable registers with the kit's clock gate (ICGx4, 8 to 32 flip-flops a gate,
-6,775 flip-flops behind 345 gates), the clock tree is built with the gates in
-it, 640 spare gates wait in every region for fixes in metal, and the routed
-layouts get a round of cell recovery. The RTL, ECO 1's patches, the testbench
-and the workload are those of release 1.1 and are held by the locked files.
-On the workload the logic power falls by 38% in the partition (17.19 to
-10.65 mW) and by 34% for the block (27.07 to 18.00 mW); with the
-memories counted as before, the partition draws 30.45 mW and the block
-44.40 mW, against goals of 33.5 and 48.0 mW. Release 1.2 is **signed off at
-both levels**: a clean `make signoff` of commit `7ca0960` (run
-`make-signoff-4`, 65 minutes) gave SIGNOFF PASS on `rxcfg_sc-lp` and
-`rxcfg-lp`, every project check on release 1.2's netlists passed, and release
-1.1's four GDS files came out byte-identical to those of `make-signoff-3`. Its
-design, constraints and flow are those of `7ca0960`; later commits change
-documents and records, and CI's script, which now builds the macro views
-before the early runs (run `ci-3`). The pending list is empty.
+**Release 1.3** is release 1.2 with a metal-only ECO (ECO 2) that adds two
+things for the LDPC decoder and for software:
 
-Release 1.1 (release 1.0 with ECO 1, which moves the second DMRS symbol of
-pos1 with l0 = 3 from 11 to 12 under the lane setting `lte_crs_alt`) was
-signed off by run `make-signoff-3` on commit `5bc6e67`, and `make signoff-1.1`
-signs it off again on its own configurations. Release 1.0 (design of
-`fe89d96`) is signed off by `make signoff-base`. Both build from the same
-sources: `make signoff` builds release 1.1's layouts first and holds their
-four GDS files to those of `make-signoff-3`, byte for byte
-(`runs/make_signoff_3.gds.sha256`).
+- Bit 58 of the LDPC decoder bus's code-block word is 1 on the grant's first
+  code block and 0 on every other, on every lane, so the decoder finds where a
+  transport block's code blocks start without counting words.
+- A read-only global register REVISION at offset 0x06 reads 0x0103. Releases
+  1.0 to 1.2 answer that offset with `cfg_error`, so software can tell a
+  release with bit 58 from one without it.
+
+Both are built from release 1.2's spare gates on release 1.2's routed
+databases: 24 spare gates in the partition and 33 at the top, with every cell
+of release 1.2 in its place and every layer from V4 up unchanged, so only the
+masks of M1 to M4 and V1 to V3 are made again. The pins, outline, grid and
+bump map are release 1.2's. The changes come as patches in `eco/eco2/` on top
+of ECO 1's, applied to a copy of the locked sources by `make eco2-src`, and
+every vector set is generated from the patched model into `build/eco2/vectors`.
+The sign-off figures below are those of runs `signoff-eco2-sc-1` and
+`signoff-eco2-top-1` in the working build, on the design, constraints and flow
+of commit `RELEASE13_COMMIT`: SIGNOFF PASS on `rxcfg_sc-eco2` and TOP_VERDICT
+on `rxcfg-eco2`. A clean `make signoff` of release 1.3 has **not** been run
+yet, so release 1.3 is not yet signed off from a clean checkout (see what is
+open below).
+
+Release 1.2 (new base layers with clock gating, 30.45 mW partition and 44.40
+mW block on the workload) was signed off by a clean `make signoff` of commit
+`7ca0960` (run `make-signoff-4`); its two GDS files are hashed in
+`runs/make_signoff_4.gds.sha256`, and `make signoff-1.2` signs it off again.
+Release 1.1 (ECO 1, the lane setting `lte_crs_alt`) was signed off by run
+`make-signoff-3` on commit `5bc6e67` and `make signoff-1.1` signs it off
+again; release 1.0 (design of `fe89d96`) is signed off by `make
+signoff-base`. All build from the same sources: `make signoff` builds
+release 1.1's layouts and holds their four GDS files to `make-signoff-3`'s,
+then release 1.2's and holds its two GDS files to `make-signoff-4`'s, byte for
+byte, before ECO 2.
 
 ## Targets and results
 
