@@ -32,7 +32,7 @@ of ECO 1's, applied to a copy of the locked sources by `make eco2-src`, and
 every vector set is generated from the patched model into `build/eco2/vectors`.
 The sign-off figures below are those of runs `signoff-eco2-sc-1` and
 `signoff-eco2-top-1` in the working build, on the design, constraints and flow
-of commit `RELEASE13_COMMIT`: SIGNOFF PASS on `rxcfg_sc-eco2` and TOP_VERDICT
+of commit `5852fc3`: SIGNOFF PASS on `rxcfg_sc-eco2` and SIGNOFF PASS
 on `rxcfg-eco2`. A clean `make signoff` of release 1.3 has **not** been run
 yet, so release 1.3 is not yet signed off from a clean checkout (see what is
 open below).
@@ -51,7 +51,19 @@ byte, before ECO 2.
 
 ## Targets and results
 
-Figures come from run `make-signoff-4`, `make signoff` on a fresh clone of
+Release 1.3's figures come from runs `signoff-eco2-sc-1` and
+`signoff-eco2-top-1` (record `signoff-eco2`) and from the project's checks on
+its netlists in the working build, on the layouts of record `eco2-layout-1`.
+
+| target of release 1.3 | measured | run |
+|---|---|---|
+| Bit 58 on code block 0 of every grant on every lane, REVISION 0x0103, 0x07 unmapped | testbench `first_cb` and every run's bit 57/58 rule pass on the RTL and the gate-level netlists; both final netlists proved equal to the patched RTL | sign-off `bench`, `gatesim`, `equiv`; `make eco2-equiv-final` |
+| Metal only: every cell in place, clock tree, pins, outline and V4 to M9 unchanged | 16 of 16 frozen items at both levels, 0 cells added or moved | sign-off `frozen` |
+| Nets rerouted at most 150 (partition) and 100 (top) | 57 and 91 | sign-off goals |
+| Power goals of release 1.2, 33.5 and 48.0 mW | 30.455 and 44.407 mW | sign-off `power` |
+| Every target of release 1.2 | setup +35.8 / +32.6 ps, hold +16.5 / +17.5 ps; flat timing +12.4 ps setup, +17.2 ps hold; register skew 17/20 ps top, 16/14 ps partition; SLVT 5.9% and 3.2%; drop VDD_AO 0.88%, VDD_SC 0.73% + 0.12%; clamp run 25,482 cycles clean; BIST with the planted fault; 18 scan chains; 23 hand-off views and the clamp check | sign-off; `make netsim`, `scan-sim`, `flat-timing`, `targets-check`, `eco2-handoff-check eco2-clamp-check` |
+
+Release 1.2's figures come from run `make-signoff-4`, `make signoff` on a fresh clone of
 commit `7ca0960`, which built release 1.1's layouts of both levels, held their
 GDS to those of `make-signoff-3`, laid out release 1.2 at both levels, ran the
 sign-off command on release 1.2's configurations, the partition first, and the
@@ -87,6 +99,38 @@ chains with the gates in the tree, and both final netlists are proved equal to
 the patched RTL with the gates read as enables.
 
 ## What is closed and what is open
+
+Release 1.3, closed:
+
+- ECO 2 on release 1.2's routed databases in metal only at both levels, with
+  SIGNOFF PASS on `rxcfg_sc-eco2` and `rxcfg-eco2` in the working build, every
+  goal met, and every project check on its netlists passing (record
+  `signoff-eco2`).
+- The spare map of each level with the slack through every tapped net before
+  and after (the floorplan document, spare map of release 1.3), release 1.2's
+  two GDS files hashed before the ECO work, the review of release 1.3 (M1 to
+  M14 in the design review) and flat timing counting port budgets from the
+  mean clock arrival (record `flat-timing-1`).
+- CI on release 1.3 passed 22 of 22 steps in 1,747 s on a fresh clone of
+  `76865fc` (run `ci-4`).
+
+Release 1.3, open:
+
+- A clean `make signoff` of release 1.3 has not been run, so neither the
+  rebuild of release 1.2's GDS against `make-signoff-4`'s hashes inside that
+  run nor release 1.3's figures from a clean checkout are shown yet. The
+  figures above are from the working build. `make signoff-1.2` was not run
+  again either.
+- REVISION's taps cost existing paths slack: `link_addr` to
+  `u_domain.count[0]` falls from 112.3 to 40.5 ps and the core reset to
+  `u_east.ldpc_valid[1]` from 110 to 29.1 ps at the level, and the new path
+  into `response_error` is the top's worst in flat timing (+12.4 ps).
+- Two cells left dead at the top are tied low, their leakier level, and
+  release 1.2's scan patterns must be generated again for the new gates.
+- The top's register skew at the fast corner stays 19.5 ps against 20 ps,
+  since the tree is frozen.
+
+Release 1.2:
 
 Closed:
 
@@ -169,7 +213,10 @@ them.
 | `make lp-synth`, `make lp-sc`, `make lp-top` | release 1.2: synthesis with clock gating of both levels, the partition to GDS and views, the top to GDS, in `build/lp/` |
 | `make lp-X` | any rule above on release 1.2's files, such as `make lp-equiv-final`, `make lp-layout-check`, `make lp-handoff lp-handoff-check` |
 | `make gating-check`, `make supply-check`, `make power-baseline power-lp` | release 1.2's gates against synchronous resets and resets in their enables; its supply sources against release 1.1's; the power split of release 1.1's and 1.2's sign-off runs |
-| `make signoff` | release 1.2: release 1.1's layouts of both levels held to the GDS of `make-signoff-3`, release 1.2 at both levels to GDS, sign-off of its configurations, then equivalence, gating, floorplan, supply, scan, netlist, flat timing, targets and hand-off checks on its netlists, with a summary in `build/signoff_summary.txt`; it passes only on SIGNOFF PASS at both levels |
+| `make eco2-src eco2-vectors`, `make eco2-synth eco2` | release 1.3: ECO 2's patched sources and every vector set, the patched RTL's synthesis, and ECO 2 on both levels in `build/eco2/` (see `tools/README.rst`) |
+| `make eco2-equiv-final`, `make eco2-tap-slack`, `make eco2-wiring-bad eco2-map-bad` | release 1.3's netlists against the patched RTL; slack through the tapped nets; bad inputs of the ECO's own checks |
+| `make signoff` | release 1.3: release 1.1's layouts held to `make-signoff-3`'s GDS, release 1.2's to `make-signoff-4`'s, ECO 2 on both levels, sign-off of its configurations, then equivalence, gating, scan, netlist, flat timing, targets and hand-off checks on its netlists, with a summary in `build/signoff_summary.txt`; it passes only on SIGNOFF PASS at both levels |
+| `make signoff-1.2` | release 1.2's own sign-off as before (`build/signoff_1.2_summary.txt`) |
 | `make signoff-1.1` | release 1.1's own sign-off as before (`build/signoff_1.1_summary.txt`) |
 | `make signoff-base` | release 1.0's own configurations and checks on the released layouts (`build/signoff_base_summary.txt`) |
 | `make worst-paths`, `make image-merged` | the worst-path tables of the run records; the merged picture (release 1.2's with `MERGED_GDS=build/lp/rxcfg/final/rxcfg.gds MERGED_IMAGE=doc/images/rxcfg_lp_merged.png`) |
@@ -189,12 +236,12 @@ still redoes its stages once.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels as released (locked), one module a file |
-| `eco/` | ECO 1: patches of the RTL, model and testbench, the registers it touches, the patched design descriptions (release 1.2 builds from the same patched sources) |
+| `eco/` | ECO 1: patches of the RTL, model and testbench, the registers it touches, the patched design descriptions (release 1.2 builds from the same patched sources); `eco/eco2/`: ECO 2's patches and design descriptions |
 | `tb/` | the top-level testbench, its test plan and the macro models |
 | `model/` | the reference model, its tests and the vector generator |
 | `tests/` | vectors, figures typed in from the standards, netlist benches |
 | `constraints/` | SDC of every mode at both levels |
-| `flow/` | the layout scripts, shared stages and one folder a level; `flow/lp/` holds release 1.2's own stages and steps |
+| `flow/` | the layout scripts, shared stages and one folder a level; `flow/lp/` holds release 1.2's own stages and steps, `flow/eco2/` release 1.3's spare maps and ECO steps |
 | `upf/` | power intent |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, microarchitecture, floorplan, integration notes, design review |
