@@ -6,6 +6,8 @@
 # release 1.1 layouts held to make-signoff-3's GDS); "eco1" signs off release
 # 1.1 (ECO 1 on the released layouts); "base" signs off release 1.0's own.
 set -u
+# A figure that a report lacks fails its step, also inside a pipeline
+set -o pipefail
 cd "$(dirname "$0")/.."
 PYTHON=${PYTHON:-python3}
 
@@ -119,9 +121,10 @@ netsim_figures() {
 }
 
 flat_figures() {
-  local table=$layouts/flat/summary.txt
-  grep -h ' setup .* hold ' "$table" || return 1
-  ! grep -h ' setup .* hold ' "$table" | grep -v -q 'setup .*(0 failing).*hold .*(0 failing)'
+  local rows
+  rows=$(grep -h ' setup .* hold ' "$layouts/flat/summary.txt") || return 1
+  echo "$rows"
+  ! grep -v -q 'setup .*(0 failing).*hold .*(0 failing)' <<< "$rows"
 }
 
 handoff_figures() {
@@ -129,12 +132,13 @@ handoff_figures() {
   grep -q '^clamp check: PASS' "$1"
 }
 
+# Release 1.2's layouts, which release 1.3 builds on too
 lp_figures() {
   for level in rxcfg_sc rxcfg; do
-    grep -h -E 'slow setup WNS|fast hold WNS|^cells |share SL' "$layouts/$level/final/final.rpt" \
+    grep -h -E 'slow setup WNS|fast hold WNS|^cells |share SL' "$build/lp/$level/final/final.rpt" \
       | sed "s/^/$level: /" || return 1
-    grep -h -E '^Result: (recovery|spare|clock gates)' "$layouts/$level/eco/eco.log" "$layouts/$level/scan/scan.log" \
-      | sed "s/^/$level: /"
+    grep -h -E '^Result: (recovery|spare|clock gates)' "$build/lp/$level/eco/eco.log" "$build/lp/$level/scan/scan.log" \
+      | sed "s/^/$level: /" || return 1
   done
 }
 
