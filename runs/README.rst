@@ -87,4 +87,6 @@ signoff-eco2-top-1           rxcfg     sign-off, PASS,  +0.033    0         +0.0
                                        44.41 mW
 ci-4                         both      CI, 22 of 22     n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
                                        release 1.3
+make-signoff-5               both      make signoff,    +0.033    0         +0.017    0          0        n/a          ``make_signoff.rst``
+                                       1.3, PASS
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

@@ -162,4 +162,5 @@ shared the machine. The layout chain, release 1.2 and then ECO 2 at both
 levels with their frozen checks, ends at about 700 s. Commits after
 ``76865fc`` add the map's driver check (``make eco2-map-bad``), keep clock
 nets held in the later routes and change documents; CI did not run on them
-here.
+here. CI on ``e5ef4c4`` passed in 1,926 s, two minutes over
+the aim; its step times are not on record here.

@@ -190,3 +190,74 @@ Release 1.2's two GDS files (partition and top) are hashed in
 ``runs/make_signoff_4.gds.sha256``, taken from run make-signoff-4's own clean
 build folder, which was still on this machine, before any work on release 1.3.
 The working build's two files have the same hashes.
+
+Run 5: release 1.3 from a clean checkout
+----------------------------------------
+
+Run ``make-signoff-5`` was ``make signoff`` on a fresh clone of commit
+``e5ef4c4`` with an empty build folder and an empty home. It built release 1.0
+and ECO 1 at both levels and compared their four GDS files with those of run
+``make-signoff-3``, laid out release 1.2 at both levels and compared its two
+GDS files with those of ``make-signoff-4``, made ECO 2 on both levels, signed
+off release 1.3's configurations, the partition first, and ran the project's
+checks on the ECO netlists. Every step passed in 4,840 s (81 minutes)::
+
+  PASS layout (278 s)
+  PASS eco_layout (89 s)
+  PASS release_1.1_gds (0 s)
+  PASS lp_layout (233 s)
+  PASS release_1.2_gds (0 s)
+      build/lp/rxcfg_sc/final/rxcfg_sc.gds: OK
+      build/lp/rxcfg/final/rxcfg.gds: OK
+  PASS eco2_layout (199 s)
+      rxcfg_sc: nets rerouted 58
+      rxcfg: nets rerouted 98
+  PASS signoff_rxcfg_sc_eco2 (1827 s)
+      SIGNOFF PASS rxcfg_sc-eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  PASS signoff_rxcfg_eco2 (1962 s)
+      SIGNOFF PASS rxcfg-eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  PASS eco2_equivalence (26 s)
+      Verdict: EQUIVALENT (exit 0), both levels
+  PASS gating_check (4 s)
+  PASS scan_sim (8 s)
+      scan_shift: PASS, 18 chains, 14029 flops, 1155 shift cycles
+  PASS netsim (89 s)
+      clamp_x: PASS after 25482 core cycles
+      bist: PASS after 2977 core cycles (and with the planted fault)
+  PASS flat_timing (50 s)
+      func  slow  setup  12.4 ps (0 failing)  hold 42.0 ps;  fast  setup 290.5 ps  hold 17.2 ps
+  PASS targets (0 s)
+      check_targets: PASS, 8 of 8 met
+  PASS handoff (74 s)
+      handoff check: 23 of 23 views pass
+      clamp check: PASS
+  make signoff: PASS, every step passed
+
+Release 1.3's final DEF, GDS and netlist of both levels equal those of the
+working build, on which runs ``signoff-eco2-sc-1`` and ``signoff-eco2-top-1``
+were made, byte for byte. The sign-off figures equal that record's to the last
+digit, and ``record`` passed at both levels against ``runs/signoff.csv``:
+
+====================== ================ ================
+figure                 rxcfg_sc-eco2    rxcfg-eco2
+====================== ================ ================
+power (mW), goal       30.455, 33.5     44.407, 48.0
+setup slack SS (ps)    +35.8            +32.6
+hold slack FF (ps)     +16.5            +17.5
+frozen                 16 of 16, 0      16 of 16, 0
+                       changes          changes
+nets rerouted, goal    57, 150          91, 100
+drop (% of 0.7 V)      VDD_SC 0.12      VDD_AO 0.88
+mutants, all / control 27/30, 19/20     26/30, 20/20
+====================== ================ ================
+
+The flow's own count of rerouted nets (58 and 98) also lists nets whose wire
+was only trimmed. Sign-off counts 57 and 91. The mutant survivors are those of
+the working build's draws and are discussed in the testbench notes (release 1.3
+mutants). ``lock`` is not applicable in a clone with no locked files beside it;
+``signoff lock`` passes in the working build.
+
+The script printed no figures for the ``lp_layout`` step, since it read them
+from release 1.3's folder, and the step passed on make's status alone. From
+commit ``e8d674f`` it reads them from ``build/lp``, and a missing figure fails
+the step.

@@ -53,5 +53,7 @@ eco2-clamp-check``), all passed:
   and 14 ps in the partition, against 20 ps.
 - The 23 hand-off views read back, and the clamp check.
 
-Not run: a clean ``make signoff`` from a fresh checkout of release 1.3, and
-the drop at 1.25 times the workload of the release 1.2 record.
+A clean ``make signoff`` from a fresh checkout of ``e5ef4c4`` (run
+``make-signoff-5``, record Make signoff) rebuilt both levels' final files byte
+for byte and repeated these figures. Not run: the drop at 1.25 times the
+workload of the release 1.2 record.
