@@ -30,12 +30,12 @@ masks of M1 to M4 and V1 to V3 are made again. The pins, outline, grid and
 bump map are release 1.2's. The changes come as patches in `eco/eco2/` on top
 of ECO 1's, applied to a copy of the locked sources by `make eco2-src`, and
 every vector set is generated from the patched model into `build/eco2/vectors`.
-The sign-off figures below are those of runs `signoff-eco2-sc-1` and
-`signoff-eco2-top-1` in the working build, on the design, constraints and flow
-of commit `5852fc3`: SIGNOFF PASS on `rxcfg_sc-eco2` and SIGNOFF PASS
-on `rxcfg-eco2`. A clean `make signoff` of release 1.3 has **not** been run
-yet, so release 1.3 is not yet signed off from a clean checkout (see what is
-open below).
+Release 1.3 is signed off at both levels: run `make-signoff-5`, `make
+signoff` on a fresh clone of commit `e5ef4c4` with an empty build folder,
+passed every step in 81 minutes, with SIGNOFF PASS on `rxcfg_sc-eco2` and
+SIGNOFF PASS on `rxcfg-eco2`. The figures below are that run's. Later commits
+change only documents and the summary of `make signoff` (a missing figure now
+fails its step).
 
 Release 1.2 (new base layers with clock gating, 30.45 mW partition and 44.40
 mW block on the workload) was signed off by a clean `make signoff` of commit
@@ -51,9 +51,10 @@ byte, before ECO 2.
 
 ## Targets and results
 
-Release 1.3's figures come from runs `signoff-eco2-sc-1` and
-`signoff-eco2-top-1` (record `signoff-eco2`) and from the project's checks on
-its netlists in the working build, on the layouts of record `eco2-layout-1`.
+Release 1.3's figures come from run `make-signoff-5` (record Make signoff,
+run 5). They equal to the last digit those of runs `signoff-eco2-sc-1` and
+`signoff-eco2-top-1` in the working build (record `signoff-eco2`), whose final
+files the clean build rebuilt byte for byte.
 
 | target of release 1.3 | measured | run |
 |---|---|---|
@@ -102,10 +103,11 @@ the patched RTL with the gates read as enables.
 
 Release 1.3, closed:
 
-- ECO 2 on release 1.2's routed databases in metal only at both levels, with
-  SIGNOFF PASS on `rxcfg_sc-eco2` and `rxcfg-eco2` in the working build, every
-  goal met, and every project check on its netlists passing (record
-  `signoff-eco2`).
+- ECO 2 on release 1.2's routed databases in metal only at both levels, from
+  a clean checkout (`make-signoff-5`): release 1.2's two GDS files rebuilt
+  byte-identical to `make-signoff-4`'s, SIGNOFF PASS on `rxcfg_sc-eco2` and
+  `rxcfg-eco2` with every goal met, and every project check on its netlists
+  passing.
 - The spare map of each level with the slack through every tapped net before
   and after (the floorplan document, spare map of release 1.3), release 1.2's
   two GDS files hashed before the ECO work, the review of release 1.3 (M1 to
@@ -116,11 +118,12 @@ Release 1.3, closed:
 
 Release 1.3, open:
 
-- A clean `make signoff` of release 1.3 has not been run, so neither the
-  rebuild of release 1.2's GDS against `make-signoff-4`'s hashes inside that
-  run nor release 1.3's figures from a clean checkout are shown yet. The
-  figures above are from the working build. `make signoff-1.2` was not run
-  again either.
+- The top's mutant draw leaves four survivors that no port can show, two of
+  them new against release 1.2's draw (the strobe input's reset of lane 0's
+  valid, the RE-map's `busy`); the test plan gives the reasons. A core reset
+  pulse across a single clock edge, shorter than the specification allows,
+  fires the domain controller's own assertion `a_on_outputs` (test plan,
+  release 1.3 mutants).
 - REVISION's taps cost existing paths slack: `link_addr` to
   `u_domain.count[0]` falls from 112.3 to 40.5 ps and the core reset to
   `u_east.ldpc_valid[1]` from 110 to 29.1 ps at the level, and the new path
