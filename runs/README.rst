@@ -89,4 +89,6 @@ ci-4                         both      CI, 22 of 22     n/a       n/a       n/a 
                                        release 1.3
 make-signoff-5               both      make signoff,    +0.033    0         +0.017    0          0        n/a          ``make_signoff.rst``
                                        1.3, PASS
+make-signoff-1.2-1           both      make signoff-    +0.032    0         +0.017    0          0        n/a          ``make_signoff.rst``
+                                       1.2, PASS
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

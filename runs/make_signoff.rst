@@ -261,3 +261,33 @@ The script printed no figures for the ``lp_layout`` step, since it read them
 from release 1.3's folder, and the step passed on make's status alone. From
 commit ``e8d674f`` it reads them from ``build/lp``, and a missing figure fails
 the step.
+
+Release 1.2 signed off again
+----------------------------
+
+Run ``make-signoff-1.2-1`` was ``make signoff-1.2`` in the clean build of run
+``make-signoff-5`` right after it, on the same commit ``e5ef4c4``, so it reused
+that run's release 1.2 layouts, whose GDS had matched ``make-signoff-4``'s
+hashes. Every step passed in 3,943 s::
+
+  PASS signoff_rxcfg_sc_lp (1744 s)
+      SIGNOFF PASS rxcfg_sc-lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  PASS signoff_rxcfg_lp (1937 s)
+      SIGNOFF PASS rxcfg-lp: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  PASS lp_equivalence, layout_check, supply_check, gating_check
+  PASS scan_sim (6 s)
+      scan_shift: PASS, 18 chains, 14029 flops, 1155 shift cycles
+  PASS netsim (80 s)
+      clamp_x: PASS after 25482 core cycles
+  PASS flat_timing (52 s)
+      func  slow  setup  22.6 ps (0 failing)  hold 42.0 ps;  fast  setup 292.1 ps  hold 17.3 ps
+  PASS targets (0 s)
+      check_targets: PASS, 8 of 8 met
+  PASS handoff (83 s)
+  make signoff: PASS, every step passed
+
+Power (30.453 and 44.403 mW), setup (+35.8 and +32.5 ps) and hold (+16.5 and
++17.7 ps) equal those of ``make-signoff-4``, and ``record`` passed at both
+levels. Flat timing reads +22.6 ps where ``make-signoff-4`` read +4.9 ps,
+because flat timing now counts port budgets from the mean clock arrival
+(record ``flat-timing-1``).

@@ -40,7 +40,9 @@ fails its step).
 Release 1.2 (new base layers with clock gating, 30.45 mW partition and 44.40
 mW block on the workload) was signed off by a clean `make signoff` of commit
 `7ca0960` (run `make-signoff-4`); its two GDS files are hashed in
-`runs/make_signoff_4.gds.sha256`, and `make signoff-1.2` signs it off again.
+`runs/make_signoff_4.gds.sha256`, and `make signoff-1.2` signs it off again
+(run `make-signoff-1.2-1`, every step passed, in `make-signoff-5`'s clean
+build).
 Release 1.1 (ECO 1, the lane setting `lte_crs_alt`) was signed off by run
 `make-signoff-3` on commit `5bc6e67` and `make signoff-1.1` signs it off
 again; release 1.0 (design of `fe89d96`) is signed off by `make
@@ -114,7 +116,8 @@ Release 1.3, closed:
   M14 in the design review) and flat timing counting port budgets from the
   mean clock arrival (record `flat-timing-1`).
 - CI on release 1.3 passed 22 of 22 steps in 1,747 s on a fresh clone of
-  `76865fc` (run `ci-4`).
+  `76865fc` (run `ci-4`). On `e5ef4c4` it passed in 1,926 s, two minutes
+  over the aim of 30 minutes.
 
 Release 1.3, open:
 
