@@ -91,4 +91,6 @@ make-signoff-5               both      make signoff,    +0.033    0         +0.0
                                        1.3, PASS
 make-signoff-1.2-1           both      make signoff-    +0.032    0         +0.017    0          0        n/a          ``make_signoff.rst``
                                        1.2, PASS
+make-signoff-6               both      make signoff,    +0.033    0         +0.017    0          0        n/a          ``make_signoff.rst``
+                                       1.3, PASS
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

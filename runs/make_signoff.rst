@@ -291,3 +291,28 @@ Power (30.453 and 44.403 mW), setup (+35.8 and +32.5 ps) and hold (+16.5 and
 levels. Flat timing reads +22.6 ps where ``make-signoff-4`` read +4.9 ps,
 because flat timing now counts port budgets from the mean clock arrival
 (record ``flat-timing-1``).
+
+Run 6: release 1.3 again, with the stricter summary
+---------------------------------------------------
+
+Run ``make-signoff-6`` was ``make signoff`` on a fresh clone of commit
+``8a96548``, whose summary reads release 1.2's layout figures from
+``build/lp`` and fails a step on any missing figure. Every step passed in
+4,965 s, this time with the figures of ``lp_layout``::
+
+  PASS lp_layout (243 s)
+      rxcfg_sc: slow setup WNS ns                0.032
+      rxcfg_sc: Result: spare cells 360 in 36 clusters
+      rxcfg: slow setup WNS ns                0.023
+      rxcfg: Result: spare cells 280 in 28 clusters
+  PASS release_1.2_gds (0 s)
+  PASS eco2_layout (232 s)
+  PASS signoff_rxcfg_sc_eco2 (2003 s)
+      SIGNOFF PASS rxcfg_sc-eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  PASS signoff_rxcfg_eco2 (1906 s)
+      SIGNOFF PASS rxcfg-eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  PASS eco2_equivalence, gating_check, scan_sim, netsim, flat_timing, targets, handoff
+  make signoff: PASS, every step passed
+
+Both levels' final DEF and GDS equal those of run 5, and the sign-off figures,
+the mutant draws and their survivors are the same as in run 5.

@@ -33,9 +33,10 @@ every vector set is generated from the patched model into `build/eco2/vectors`.
 Release 1.3 is signed off at both levels: run `make-signoff-5`, `make
 signoff` on a fresh clone of commit `e5ef4c4` with an empty build folder,
 passed every step in 81 minutes, with SIGNOFF PASS on `rxcfg_sc-eco2` and
-SIGNOFF PASS on `rxcfg-eco2`. The figures below are that run's. Later commits
-change only documents and the summary of `make signoff` (a missing figure now
-fails its step).
+SIGNOFF PASS on `rxcfg-eco2`. The figures below are that run's. Run
+`make-signoff-6` repeated it on commit `8a96548`, whose summary fails a step
+on any missing figure, with the same files and figures. Later commits change
+only documents.
 
 Release 1.2 (new base layers with clock gating, 30.45 mW partition and 44.40
 mW block on the workload) was signed off by a clean `make signoff` of commit
@@ -106,7 +107,7 @@ the patched RTL with the gates read as enables.
 Release 1.3, closed:
 
 - ECO 2 on release 1.2's routed databases in metal only at both levels, from
-  a clean checkout (`make-signoff-5`): release 1.2's two GDS files rebuilt
+  a clean checkout (`make-signoff-5`, again in `make-signoff-6`): release 1.2's two GDS files rebuilt
   byte-identical to `make-signoff-4`'s, SIGNOFF PASS on `rxcfg_sc-eco2` and
   `rxcfg-eco2` with every goal met, and every project check on its netlists
   passing.
