@@ -127,10 +127,10 @@ FLAT_LIBS_slow = $(LIB_FILES_SLOW)
 FLAT_LIBS_fast = $(LIB_FILES_FAST)
 
 # The partition's constraints of each mode; with the domain off it stays in func
-FLAT_SC_SDC_func := constraints/rxcfg_sc_func.sdc
-FLAT_SC_SDC_func_sc_off := constraints/rxcfg_sc_func.sdc
-FLAT_SC_SDC_scan_shift := constraints/rxcfg_sc_scan_shift.sdc
-FLAT_SC_SDC_bist := constraints/rxcfg_sc_bist.sdc
+FLAT_SC_SDC_func := $(SDC_DIR)/rxcfg_sc_func.sdc
+FLAT_SC_SDC_func_sc_off := $(SDC_DIR)/rxcfg_sc_func.sdc
+FLAT_SC_SDC_scan_shift := $(SDC_DIR)/rxcfg_sc_scan_shift.sdc
+FLAT_SC_SDC_bist := $(SDC_DIR)/rxcfg_sc_bist.sdc
 
 # estimate DEF, SPEF, LEFS: one level's wire parasitics, estimated from its placement
 define flat_estimate
@@ -187,7 +187,7 @@ ifeq ($(FLAT_SPEF_TOP_slow),$(FLAT_ESTIMATE_TOP))
 endif
 
 $(FLAT_SESSIONS): flat-estimate
-	$(call flat_session,$(word 2,$(subst -, ,$@)),$(word 3,$(subst -, ,$@)),constraints/$(TOP)_$(word 2,$(subst -, ,$@)).sdc,$(FLAT_DIR)/$(word 2,$(subst -, ,$@))/$(word 3,$(subst -, ,$@)))
+	$(call flat_session,$(word 2,$(subst -, ,$@)),$(word 3,$(subst -, ,$@)),$(SDC_DIR)/$(TOP)_$(word 2,$(subst -, ,$@)).sdc,$(FLAT_DIR)/$(word 2,$(subst -, ,$@))/$(word 3,$(subst -, ,$@)))
 
 # Bad inputs: a mode without constraints, a corner without its libraries,
 # constraints that name a port the design does not have, and a port budget
@@ -195,16 +195,16 @@ $(FLAT_SESSIONS): flat-estimate
 FLAT_SELFTEST := $(FLAT_DIR)/selftest
 
 flat-timing-selftest: flat-estimate
-	! $(call flat_command,func,slow,constraints/$(TOP)_no_such_mode.sdc,$(FLAT_SELFTEST)/unreadable)
+	! $(call flat_command,func,slow,$(SDC_DIR)/$(TOP)_no_such_mode.sdc,$(FLAT_SELFTEST)/unreadable)
 	grep -q 'no constraints at' $(FLAT_SELFTEST)/unreadable/flat.log
-	! $(call flat_command,func,fast,constraints/$(TOP)_func.sdc,$(FLAT_SELFTEST)/no_library)
+	! $(call flat_command,func,fast,$(SDC_DIR)/$(TOP)_func.sdc,$(FLAT_SELFTEST)/no_library)
 	grep -q 'library .* of corner fast is missing' $(FLAT_SELFTEST)/no_library/flat.log
 	printf 'source %s\nset_input_delay -clock clk_core 0 [get_ports no_such_port]\n' \
-	  $(abspath constraints/$(TOP)_func.sdc) > $(FLAT_SELFTEST)/bad_command.sdc
+	  $(abspath $(SDC_DIR)/$(TOP)_func.sdc) > $(FLAT_SELFTEST)/bad_command.sdc
 	! $(call flat_command,func,slow,$(FLAT_SELFTEST)/bad_command.sdc,$(FLAT_SELFTEST)/bad_command)
 	grep -q 'mode func: .*no_such_port' $(FLAT_SELFTEST)/bad_command/flat.log
 	printf 'source %s\nset_output_delay -clock clk_core -reference_pin [get_pins u_sc_clock_gate.u_icg/CLK] -add_delay 0 [get_ports grant_ready]\n' \
-	  $(abspath constraints/$(TOP)_func.sdc) > $(FLAT_SELFTEST)/other_reference.sdc
+	  $(abspath $(SDC_DIR)/$(TOP)_func.sdc) > $(FLAT_SELFTEST)/other_reference.sdc
 	! $(call flat_command,func,slow,$(FLAT_SELFTEST)/other_reference.sdc,$(FLAT_SELFTEST)/other_reference)
 	grep -q 'mode func: .*set_output_delay: reference pin u_sc_clock_gate.u_icg/CLK is not the register nearest' \
 	  $(FLAT_SELFTEST)/other_reference/flat.log

@@ -75,20 +75,20 @@ $(HANDOFF_DIR)/lef/$(TOP).lef: $(HANDOFF_DIR)/lib/$(TOP)_ss.lib ;
 
 # Each mode's constraints from its own laypnr session on the final database,
 # at the corners that the layout was closed at
-$(HANDOFF_TOP_SDC): $(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(FINAL_TOP).odb constraints/$(TOP)_%.sdc $(TOP_SDC_FILES) \
+$(HANDOFF_TOP_SDC): $(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(FINAL_TOP).odb $(SDC_DIR)/$(TOP)_%.sdc $(TOP_SDC_FILES) \
     $(foreach corner,ss ff,$(ABSTRACT_DIR)/$(PARTITION)_$(corner).lib) flow/handoff/mode.tcl $(FLOW_LIBRARY)
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)
 	RESULTS_DIR=$(BUILD)/$(TOP) DESIGN_NAME=$(TOP) LOAD_STAGE=final CLOCK_TREE_BUILT=1 \
-	  SDC_FILE=constraints/$(TOP)_$*.sdc ADDITIONAL_LIBS="$(MACRO_LIBS)" ADDITIONAL_LEFS="$($(TOP)_LEFS)" \
+	  SDC_FILE=$(SDC_DIR)/$(TOP)_$*.sdc ADDITIONAL_LIBS="$(MACRO_LIBS)" ADDITIONAL_LEFS="$($(TOP)_LEFS)" \
 	  CORNERS="$($(TOP)_CORNERS)" PARTITION_VIEWS=1 ABSTRACT_DIR=$(ABSTRACT_DIR) MODE_SDC=$@ \
 	  $(PNR) -threads $(PNR_THREADS) -exit flow/handoff/mode.tcl > $(HANDOFF_WORK)/$(TOP)_$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/$(TOP)_$*.log; exit 1; }
 
-$(HANDOFF_SC_SDC): $(HANDOFF_DIR)/sdc/$(PARTITION)_%.sdc: $(FINAL_SC).odb constraints/$(PARTITION)_%.sdc $(SC_SDC_FILES) \
+$(HANDOFF_SC_SDC): $(HANDOFF_DIR)/sdc/$(PARTITION)_%.sdc: $(FINAL_SC).odb $(SDC_DIR)/$(PARTITION)_%.sdc $(SC_SDC_FILES) \
     flow/handoff/mode.tcl $(FLOW_LIBRARY)
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)
 	RESULTS_DIR=$(BUILD)/$(PARTITION) DESIGN_NAME=$(PARTITION) LOAD_STAGE=final CLOCK_TREE_BUILT=1 \
-	  SDC_FILE=constraints/$(PARTITION)_$*.sdc ADDITIONAL_LIBS="$(MACRO_LIBS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+	  SDC_FILE=$(SDC_DIR)/$(PARTITION)_$*.sdc ADDITIONAL_LIBS="$(MACRO_LIBS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
 	  CORNERS="$($(PARTITION)_CORNERS)" MODE_SDC=$@ \
 	  $(PNR) -threads $(PNR_THREADS) -exit flow/handoff/mode.tcl > $(HANDOFF_WORK)/$(PARTITION)_$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/$(PARTITION)_$*.log; exit 1; }

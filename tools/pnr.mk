@@ -26,8 +26,8 @@ MACRO_LIBS ?= $(BUILD)/lib/fakeram_256x64.lib $(BUILD)/lib/fakeram_32x46.lib
 
 PARTITION_NETLIST ?= $(BUILD)/$(PARTITION)/synth/synth.v
 TOP_NETLIST ?= $(BUILD)/$(TOP)/synth/synth.v
-PARTITION_SDC ?= constraints/$(PARTITION)_func.sdc
-TOP_SDC ?= constraints/$(TOP)_func.sdc
+PARTITION_SDC ?= $(SDC_DIR)/$(PARTITION)_func.sdc
+TOP_SDC ?= $(SDC_DIR)/$(TOP)_func.sdc
 OUTLINE_TCL := $(BUILD)/$(TOP)/outline/outline.tcl
 ABSTRACT_DIR := $(BUILD)/$(PARTITION)/abstract
 FINAL_SC := $(BUILD)/$(PARTITION)/final/$(PARTITION)
@@ -54,10 +54,12 @@ export MACRO_POWER_W := fakeram_256x64 1.4e-3 fakeram_32x46 0.5e-3
 
 # Release 1.2 runs its own stage scripts from FLOW_DIR where it has them,
 # and the release's scripts elsewhere; its shared procedures lie in
-# FLOW_DIR/common. The releases before it leave FLOW_DIR at flow.
+# FLOW_DIR/common. The releases before it leave FLOW_DIR at flow. The 1.2 GHz
+# grade searches FLOW_DIRS, its own folder ahead of release 1.2's.
 FLOW_DIR ?= flow
-stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(1)/$(2).tcl) flow/$(1)/$(2).tcl)
-FLOW_LIBRARY := $(wildcard flow/common/*.tcl $(if $(filter-out flow,$(FLOW_DIR)),$(FLOW_DIR)/common/*.tcl))
+FLOW_DIRS ?= $(FLOW_DIR)
+stage_script = $(firstword $(foreach dir,$(FLOW_DIRS),$(wildcard $(dir)/$(1)/$(2).tcl)) flow/$(1)/$(2).tcl)
+FLOW_LIBRARY := $(wildcard flow/common/*.tcl $(foreach dir,$(filter-out flow,$(FLOW_DIRS)),$(dir)/common/*.tcl))
 
 # Content stamps of the stages
 # Every stage reads the settings below, its level's constraints, its own
@@ -94,7 +96,7 @@ $(PARTITION)_CORNERS = slow fast
 $(PARTITION)_CORNER_STAGES = place clock route eco final
 
 $(PARTITION)_NETLIST = $(PARTITION_NETLIST)
-$(PARTITION)_SDC = flow/$(PARTITION)/modes.sdc
+$(PARTITION)_SDC = $(firstword $(foreach dir,$(FLOW_DIRS),$(wildcard $(dir)/$(PARTITION)/modes.sdc)) flow/$(PARTITION)/modes.sdc)
 $(PARTITION)_LEFS = $(MACRO_LEFS)
 $(PARTITION)_LIBS = $(MACRO_LIBS)
 $(TOP)_NETLIST = $(TOP_NETLIST)

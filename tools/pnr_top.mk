@@ -7,7 +7,7 @@ PARTITION_GDS ?= $(FINAL_SC).gds
 # The partition's timing views are read one a corner by the top's own
 # scripts, so the level's libraries are the memories' alone
 $(TOP)_LIBS = $(MACRO_LIBS)
-$(TOP)_SDC = flow/$(TOP)/modes.sdc
+$(TOP)_SDC = $(firstword $(foreach dir,$(FLOW_DIRS),$(wildcard $(dir)/$(TOP)/modes.sdc)) flow/$(TOP)/modes.sdc)
 $(TOP)_CORNERS = slow fast
 $(TOP)_CORNER_STAGES = place clock route eco final
 TOP_VIEWS := $(foreach corner,ss ff,$(ABSTRACT_DIR)/$(PARTITION)_$(corner).lib)

@@ -58,11 +58,11 @@ SYNTH_SETTINGS = $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_EFFORT)$(if $(SYNTH_OPTIONS
 
 $(BUILD)/rxcfg_sc/synth/synth.v: $(MACRO_LIBS) \
     $$(call stamp,rxcfg_sc.synth,$(SYNTH_SCRIPTS) $(SC_RTL) $(SC_SDC_FILES),$$(SYNTH_SETTINGS))
-	$(call synthesize,rxcfg_sc,constraints/rxcfg_sc_func.sdc,$(SC_RTL),)
+	$(call synthesize,rxcfg_sc,$(SDC_DIR)/rxcfg_sc_func.sdc,$(SC_RTL),)
 
 $(BUILD)/rxcfg/synth/synth.v: $(MACRO_LIBS) \
     $$(call stamp,rxcfg.synth,$(SYNTH_SCRIPTS) $(TOP_RTL) $(TOP_SDC_FILES),$$(SYNTH_SETTINGS))
-	$(call synthesize,rxcfg,constraints/rxcfg_func.sdc,$(TOP_RTL),rxcfg_sc)
+	$(call synthesize,rxcfg,$(SDC_DIR)/rxcfg_func.sdc,$(TOP_RTL),rxcfg_sc)
 
 # Simulation of the testbench on the RTL, one run: make sim RUN='+test=basic'
 # The clamps and the clock gate are kit cells, whose models come from the platform.

@@ -1,0 +1,39 @@
+# The 1.2 GHz grade of release 1.3 with gatesyn and laypnr: release 1.3's
+# RTL with the grade's patches, synthesized with release 1.2's clock gating and
+# laid out anew at both levels in build/grade/ for clk_core at 833 ps, by the
+# release's own rules in a second make with release 1.2's settings and the
+# ones below. Included after eco2.mk.
+
+GRADE_BUILD := $(BUILD)/$(GRADE)
+GRADE_SC_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(SC_RTL))
+GRADE_TOP_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(TOP_RTL))
+GRADE_FINAL_SC := $(GRADE_BUILD)/$(PARTITION)/final/$(PARTITION)
+GRADE_FINAL_TOP := $(GRADE_BUILD)/$(TOP)/final/$(TOP)
+
+# Threshold flavours of the layout; the trial runs without SLVT
+GRADE_VT ?= R L SL
+
+# The grade's constraints and stage scripts come first, release 1.2's next.
+# Its pins and bumps are those of every release since 1.0, which the grade's
+# sign-off holds against release 1.3's final top.
+GRADE_SETTINGS = $(LP_SETTINGS) BUILD=$(GRADE_BUILD) FLOW_DIRS="flow/grade flow/lp" \
+  SDC_DIR=constraints/grade CORE_PERIOD_NS=$(GRADE_PERIOD_NS) PNR_VT="$(GRADE_VT)" \
+  SC_RTL="$(GRADE_SC_RTL)" TOP_RTL="$(GRADE_TOP_RTL)"
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
+
+.PHONY: grade-synth grade-sc grade-top grade
+grade-synth: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) synth
+
+grade-sc: $(GRADE_SRC)/applied $(LP_RELEASE_SC_DEF)
+	$(GRADE_MAKE) final-sc views-sc
+
+grade-top: grade-sc $(LP_RELEASE_TOP_DEF) $(BUILD)/$(TOP)/grid/grid.odb
+	$(GRADE_MAKE) final-top gds-top
+
+grade: grade-top
+
+# Any other rule of the release on the grade's files, such as
+# make grade-place-sc or make grade-equiv-final
+grade-%: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) $*
