@@ -17,7 +17,7 @@ TOP_RTL := $(call json,design.json,files)
 SC_RTL := $(call json,designs/rxcfg_sc.json,files)
 BENCH_TOP := $(call json,design.json,bench top)
 BENCH_FILES := $(filter-out $(TOP_RTL),$(call json,design.json,bench files))
-CORE_PERIOD_NS := 0.952
+CORE_PERIOD_NS ?= 0.952
 
 # Content stamps
 # A checkout gives every source a new date, and build/ may outlive it, so the
@@ -32,8 +32,12 @@ stamp = $(if $(call stamp_missing,$(2)),$(error stamp $(1): no $(call stamp_miss
 	mkdir -p $(STAMP_DIR) && hash=$$({ printf '%s\n' '$(subst ','\'',$(3))'; sha256sum $(2) </dev/null; } | sha256sum | cut -c1-64) \
 	&& { test "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$hash" || echo "$$hash" > $(STAMP_DIR)/$(1); })$(STAMP_DIR)/$(1)
 
-TOP_SDC_FILES := $(filter-out constraints/rxcfg_sc_%,$(wildcard constraints/*.sdc))
-SC_SDC_FILES := $(wildcard constraints/rxcfg_sc_*.sdc) \
+# The 1.2 GHz grade keeps its own mode files in constraints/grade, which read
+# the shared ones of constraints/
+SDC_DIR ?= constraints
+own_sdc = $(if $(filter-out constraints,$(SDC_DIR)),$(1))
+TOP_SDC_FILES := $(filter-out constraints/rxcfg_sc_% $(SDC_DIR)/rxcfg_sc_%,$(wildcard constraints/*.sdc $(call own_sdc,$(SDC_DIR)/*.sdc)))
+SC_SDC_FILES := $(wildcard constraints/rxcfg_sc_*.sdc $(call own_sdc,$(SDC_DIR)/rxcfg_sc_*.sdc)) \
 	constraints/rxcfg_core_clock.sdc constraints/rxcfg_queries.sdc constraints/rxcfg_environment.sdc
 
 # Reference model and vectors
@@ -53,12 +57,17 @@ ECO_FROZEN := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.v)
 
 eco-src: $(ECO_SRC)/applied
 
+# copy_and_patch FOLDER, PATCHES: the release's sources with the patches applied
+define copy_and_patch
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl model tb $(1)/
+	for patch in $(2); do \
+	  patch -d $(1) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; done
+	touch $(1)/applied
+endef
+
 $(ECO_SRC)/applied: $$(call stamp,$(ECO).src,$(ECO_FROZEN) $(ECO_PATCHES),)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; done
-	touch $@
+	$(call copy_and_patch,$(ECO_SRC),$(ECO_PATCHES))
 
 eco-vectors: $(BUILD)/$(ECO)/vectors/done
 
@@ -84,11 +93,7 @@ ECO2_VECTORS := $(BUILD)/$(ECO2)/vectors
 eco2-src: $(ECO2_SRC)/applied
 
 $(ECO2_SRC)/applied: $$(call stamp,$(ECO2).src,$(ECO_FROZEN) $(ECO2_PATCHES),)
-	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
-	cp -r rtl model tb $(ECO2_SRC)/
-	for patch in $(ECO2_PATCHES); do \
-	  patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; done
-	touch $@
+	$(call copy_and_patch,$(ECO2_SRC),$(ECO2_PATCHES))
 
 eco2-vectors: $(ECO2_VECTORS)/done
 
@@ -125,6 +130,20 @@ eco2-vectors-bad: $(ECO2_VECTORS)/done
 	  $(ECO2_VECTORS_BAD)/missing.txt
 	test $$(grep -c '^FAULT' $(ECO2_VECTORS_BAD)/missing.txt) -eq 1
 	@echo "eco2-vectors-bad: both bad inputs failed as expected"
+
+# The 1.2 GHz grade: release 1.3's copy again, with the grade's patches of
+# eco/grade/ on top of ECO 1's and ECO 2's. Its function is release 1.3's, so
+# it reads release 1.3's vector sets.
+GRADE := grade
+GRADE_SRC := $(BUILD)/$(GRADE)/src
+GRADE_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/grade/*.patch))
+GRADE_PERIOD_NS := 0.833
+.PHONY: grade-src
+
+grade-src: $(GRADE_SRC)/applied
+
+$(GRADE_SRC)/applied: $$(call stamp,$(GRADE).src,$(ECO_FROZEN) $(GRADE_PATCHES),)
+	$(call copy_and_patch,$(GRADE_SRC),$(GRADE_PATCHES))
 
 # The splice must refuse routing of the changed nets that reaches above M4:
 # the partition's routed DEF with the first M3 wire of a changed net moved to
@@ -204,6 +223,7 @@ include tools/handoff.mk
 include tools/eco1.mk
 include tools/lp.mk
 include tools/eco2.mk
+include tools/grade.mk
 
 # Netlist simulations that sign-off does not run: reset, clamps and BIST
 include tools/netsim.mk
