@@ -18,7 +18,8 @@ GRADE_VT ?= R L SL
 # sign-off holds against release 1.3's final top.
 GRADE_SETTINGS = $(LP_SETTINGS) BUILD=$(GRADE_BUILD) FLOW_DIRS="flow/grade flow/lp" \
   SDC_DIR=constraints/grade CORE_PERIOD_NS=$(GRADE_PERIOD_NS) PNR_VT="$(GRADE_VT)" \
-  SC_RTL="$(GRADE_SC_RTL)" TOP_RTL="$(GRADE_TOP_RTL)"
+  SC_RTL="$(GRADE_SC_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
+  SYNTH_SCRIPT=tools/synth_grade.tcl SYNTH_SCRIPTS="tools/synth.tcl tools/synth_gated.tcl tools/synth_grade.tcl $(LP_GATE_EXCEPT)"
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
 .PHONY: grade-synth grade-sc grade-top grade
