@@ -93,4 +93,6 @@ make-signoff-1.2-1           both      make signoff-    +0.032    0         +0.0
                                        1.2, PASS
 make-signoff-6               both      make signoff,    +0.033    0         +0.017    0          0        n/a          ``make_signoff.rst``
                                        1.3, PASS
+grade-trial-1                rxcfg_sc  final, no SLVT   -0.001    -0.001    +0.016    0          0        n/a          ``grade_trial_1.rst``
+grade-trial-1                rxcfg     final, no SLVT   -0.023    -0.385    +0.017    0          0        n/a          ``grade_trial_1.rst``
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================
