@@ -145,6 +145,16 @@ grade-src: $(GRADE_SRC)/applied
 $(GRADE_SRC)/applied: $$(call stamp,$(GRADE).src,$(ECO_FROZEN) $(GRADE_PATCHES),)
 	$(call copy_and_patch,$(GRADE_SRC),$(GRADE_PATCHES))
 
+# The grade keeps release 1.3's bumps, so its top's feed points must match the
+# [power] sources of release 1.3's sign-off configuration
+.PHONY: grade-supply-check grade-gating-check
+grade-supply-check:
+	$(PYTHON) scripts/check_supply.py --release signoff/$(TOP)_eco2.toml $(BUILD)/$(GRADE)/$(TOP)/grid/sources.toml
+
+grade-gating-check:
+	$(MAKE) --no-print-directory gating-check GATING_SC=$(BUILD)/$(GRADE)/$(PARTITION)/synth/synth.v \
+	  GATING_TOP=$(BUILD)/$(GRADE)/$(TOP)/synth/synth.v
+
 # The splice must refuse routing of the changed nets that reaches above M4:
 # the partition's routed DEF with the first M3 wire of a changed net moved to
 # M5. The trim must refuse a lost pin that no wire reaches.
@@ -282,16 +292,22 @@ image-merged:
 	  --lef $(MACRO_LEFS) --partition $(PARTITION) --width 900 --oversize 6 --out $(BUILD)/$(TOP)/images/merged.png
 	convert $(BUILD)/$(TOP)/images/merged.png -resize 900x -colors 64 PNG8:$(MERGED_IMAGE)
 
-# Whole sign-off from the sources. signoff: release 1.3, that is release
-# 1.2's layouts of both levels (release 1.0 to GDS, ECO 1 on both, release 1.2
-# anew) held to the GDS of runs make-signoff-3 and make-signoff-4, then ECO 2
-# on both levels in metal only, sign-off of its configurations and the
-# project's own checks on its netlists. signoff-1.2, signoff-1.1 and
-# signoff-base: releases 1.2, 1.1 and 1.0 signed off as before. Figures go to
-# build/signoff_summary.txt, build/signoff_1.2_summary.txt,
-# build/signoff_1.1_summary.txt and build/signoff_base_summary.txt.
-.PHONY: signoff-base signoff-1.1 signoff-1.2
+# Whole sign-off from the sources. signoff: the 1.2 GHz grade, that is
+# release 1.3 built as by signoff-1.3 and held to the GDS of run
+# make-signoff-7, then the grade laid out anew at both levels, sign-off of its
+# configurations and the project's own checks on its netlists. signoff-1.3:
+# release 1.3, that is release 1.2's layouts of both levels (release 1.0 to
+# GDS, ECO 1 on both, release 1.2 anew) held to the GDS of runs
+# make-signoff-3 and make-signoff-4, then ECO 2 on both levels in metal only,
+# sign-off of its configurations and the project's checks on its netlists.
+# signoff-1.2, signoff-1.1 and signoff-base: releases 1.2, 1.1 and 1.0 signed
+# off as before. Figures go to build/signoff_summary.txt and
+# build/signoff_1.3_summary.txt to build/signoff_base_summary.txt.
+.PHONY: signoff-base signoff-1.1 signoff-1.2 signoff-1.3
 signoff:
+	BUILD=$(BUILD) MAKE="$(MAKE)" PYTHON=$(PYTHON) bash scripts/signoff_all.sh grade
+
+signoff-1.3:
 	BUILD=$(BUILD) MAKE="$(MAKE)" PYTHON=$(PYTHON) bash scripts/signoff_all.sh eco2
 
 signoff-1.2:

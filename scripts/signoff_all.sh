@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Both levels from their sources to GDS, sign-off of each, and the project's own checks.
-# "eco2" (release 1.3, the default) builds release 1.2's layouts, compares
-# their GDS with those of run make-signoff-4, makes ECO 2 on them in metal
-# only and signs off its configurations; "lp" signs off release 1.2 (its
+# "grade" (the default) builds release 1.3 and holds its GDS to those of run
+# make-signoff-7, then lays out the 1.2 GHz grade at both levels and signs off
+# its configurations; "eco2" signs off release 1.3 (release 1.2's layouts,
+# held to the GDS of run make-signoff-4, and ECO 2 on them in metal only);
+# "lp" signs off release 1.2 (its
 # release 1.1 layouts held to make-signoff-3's GDS); "eco1" signs off release
 # 1.1 (ECO 1 on the released layouts); "base" signs off release 1.0's own.
 set -u
@@ -11,12 +13,17 @@ set -o pipefail
 cd "$(dirname "$0")/.."
 PYTHON=${PYTHON:-python3}
 
-release=${1:-eco2}
+release=${1:-grade}
 build=${BUILD:-build}
 make=${MAKE:-make}
 case $release in
-  eco2)
+  grade)
     summary=$build/signoff_summary.txt
+    layouts=$build/grade
+    configs=(rxcfg_sc_1200 rxcfg_1200)
+    ;;
+  eco2)
+    summary=$build/signoff_1.3_summary.txt
     layouts=$build/eco2
     configs=(rxcfg_sc_eco2 rxcfg_eco2)
     ;;
@@ -36,7 +43,7 @@ case $release in
     configs=(rxcfg_sc rxcfg)
     ;;
   *)
-    echo "signoff_all: unknown release $release (eco2, lp, eco1 or base)"
+    echo "signoff_all: unknown release $release (grade, eco2, lp, eco1 or base)"
     exit 2
     ;;
 esac
@@ -142,11 +149,19 @@ lp_figures() {
   done
 }
 
+# The grade's layouts, and the ECO 2 layouts that it follows
+grade_figures() {
+  for level in rxcfg_sc rxcfg; do
+    grep -h -E 'slow setup WNS|fast hold WNS|^cells |share SL|router violations' "$layouts/$level/final/final.rpt" \
+      | sed "s/^/$level: /" || return 1
+  done
+}
+
 eco2_figures() {
   for level in rxcfg_sc rxcfg; do
-    grep -h -E 'slow setup WNS|fast hold WNS|router violations' "$layouts/$level/final/final.rpt" \
+    grep -h -E 'slow setup WNS|fast hold WNS|router violations' "$build/eco2/$level/final/final.rpt" \
       | sed "s/^/$level: /" || return 1
-    grep -h -E '^nets rerouted' "$layouts/$level/splice/splice.txt" | sed "s/^/$level: /" || return 1
+    grep -h -E '^nets rerouted' "$build/eco2/$level/splice/splice.txt" | sed "s/^/$level: /" || return 1
   done
 }
 
@@ -168,13 +183,17 @@ step layout layout_figures "$make" lib synth final-sc views-sc final-top gds-top
 if [ "$release" != base ] && [ "$failed" -eq 0 ]; then
   step eco_layout eco_figures "$make" eco-src eco-vectors eco-synth eco-cones eco-sc eco-views-sc eco-top eco-gds
 fi
-if { [ "$release" = lp ] || [ "$release" = eco2 ]; } && [ "$failed" -eq 0 ]; then
+if { [ "$release" = lp ] || [ "$release" = eco2 ] || [ "$release" = grade ]; } && [ "$failed" -eq 0 ]; then
   step release_1.1_gds identity_figures sha256sum -c runs/make_signoff_3.gds.sha256
   step lp_layout lp_figures "$make" lp
 fi
-if [ "$release" = eco2 ] && [ "$failed" -eq 0 ]; then
+if { [ "$release" = eco2 ] || [ "$release" = grade ]; } && [ "$failed" -eq 0 ]; then
   step release_1.2_gds identity_figures sha256sum -c runs/make_signoff_4.gds.sha256
   step eco2_layout eco2_figures "$make" eco2-src eco2-vectors eco2-synth eco2
+fi
+if [ "$release" = grade ] && [ "$failed" -eq 0 ]; then
+  step release_1.3_gds identity_figures sha256sum -c runs/make_signoff_7.gds.sha256
+  step grade_layout grade_figures "$make" grade-src grade-synth grade
 fi
 if [ "$failed" -gt 0 ]; then
   record "make signoff: FAIL, no layout, so nothing else was run"
@@ -192,6 +211,12 @@ if [ "$release" = eco1 ]; then
 elif [ "$release" = eco2 ]; then
   step eco2_equivalence equivalence_figures "$make" eco2-equiv-final
   step gating_check check_figures "$make" eco2-gating-check
+elif [ "$release" = grade ]; then
+  step grade_equivalence equivalence_figures "$make" grade-equiv-final
+  step layout_check check_figures "$make" grade-layout-check
+  step supply_check check_figures "$make" grade-supply-check
+  step gating_check check_figures "$make" grade-gating-check
+  step refusal_window check_figures "$make" grade-bridge-window grade-bridge-window-release
 elif [ "$release" = lp ]; then
   step lp_equivalence equivalence_figures "$make" lp-equiv-final
   step layout_check check_figures "$make" lp-layout-check
@@ -201,12 +226,16 @@ fi
 step scan_sim scan_figures "$make" scan-sim SCAN_NETLIST_TOP="$final_top.v" SCAN_NETLIST_SC="$final_sc.v" \
   SCAN_SIM_DIR="$layouts/rxcfg/scan_sim"
 netsim_vectors=()
-if [ "$release" = eco2 ]; then
-  netsim_vectors=(NETSIM_VECTORS="$layouts/vectors/workload")
+if [ "$release" = eco2 ] || [ "$release" = grade ]; then
+  netsim_vectors=(NETSIM_VECTORS="$build/eco2/vectors/workload")
 fi
 step netsim netsim_figures "$make" netsim NETLIST_TOP="$final_top.v" NETLIST_SC="$final_sc.v" \
   NETSIM_DIR="$layouts/netsim" "${netsim_vectors[@]}"
-step flat_timing flat_figures "$make" flat-timing FLAT_DIR="$layouts/flat" \
+flat_constraints=()
+if [ "$release" = grade ]; then
+  flat_constraints=(SDC_DIR=constraints/grade)
+fi
+step flat_timing flat_figures "$make" flat-timing FLAT_DIR="$layouts/flat" "${flat_constraints[@]}" \
   FLAT_NETLIST_TOP="$final_top.v" FLAT_NETLIST_SC="$final_sc.v" \
   FLAT_DEF_TOP="$final_top.def" FLAT_DEF_SC="$final_sc.def" \
   FLAT_SPEF_TOP_slow="$final_top.spef" FLAT_SPEF_TOP_fast="$final_top.spef" \
@@ -216,6 +245,8 @@ if [ "$release" = eco1 ]; then
   step handoff handoff_figures "$make" eco-handoff-check eco-clamp-check
 elif [ "$release" = eco2 ]; then
   step handoff handoff_figures "$make" eco2-handoff-check eco2-clamp-check
+elif [ "$release" = grade ]; then
+  step handoff handoff_figures "$make" grade-handoff-check grade-clamp-check
 elif [ "$release" = lp ]; then
   step handoff handoff_figures "$make" lp-handoff-check lp-clamp-check
 fi
