@@ -19,8 +19,18 @@ GRADE_VT ?= R L SL
 GRADE_SETTINGS = $(LP_SETTINGS) BUILD=$(GRADE_BUILD) FLOW_DIRS="flow/grade flow/lp" \
   SDC_DIR=constraints/grade CORE_PERIOD_NS=$(GRADE_PERIOD_NS) PNR_VT="$(GRADE_VT)" \
   SC_RTL="$(GRADE_SC_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
-  SYNTH_SCRIPT=tools/synth_grade.tcl SYNTH_SCRIPTS="tools/synth.tcl tools/synth_gated.tcl tools/synth_grade.tcl $(LP_GATE_EXCEPT)"
+  SYNTH_SCRIPT=tools/synth_grade.tcl SYNTH_SCRIPTS="tools/synth.tcl tools/synth_gated.tcl tools/synth_grade.tcl $(LP_GATE_EXCEPT)" \
+  TOP_ECO_REPAIR=tools/grade_top_eco_repair.tcl \
+  TOP_ECO_REPAIR_FILES="tools/top_eco_repair.tcl tools/lp_top_eco_repair.tcl tools/grade_even_tree.tcl tools/grade_top_eco_repair.tcl"
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
+
+# The partition's ECO stage of the grade also evens its routed tree, by a
+# hook of this folder
+GRADE_SC_ECO_REPAIR := tools/grade_even_tree.tcl
+ifeq ($(FLOW_DIRS),flow/grade flow/lp)
+$(BUILD)/$(PARTITION)/eco/eco.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) ECO_REPAIR_TCL=$(GRADE_SC_ECO_REPAIR)
+$(BUILD)/$(PARTITION)/eco/eco.odb: $$(call stamp,$(PARTITION).eco_repair,$(GRADE_SC_ECO_REPAIR),)
+endif
 
 .PHONY: grade-synth grade-sc grade-top grade
 grade-synth: $(GRADE_SRC)/applied
