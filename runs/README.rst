@@ -95,4 +95,8 @@ make-signoff-6               both      make signoff,    +0.033    0         +0.0
                                        1.3, PASS
 grade-trial-1                rxcfg_sc  final, no SLVT   -0.001    -0.001    +0.016    0          0        n/a          ``grade_trial_1.rst``
 grade-trial-1                rxcfg     final, no SLVT   -0.023    -0.385    +0.017    0          0        n/a          ``grade_trial_1.rst``
+grade-layout-1               rxcfg_sc  final            +0.029    0         +0.016    0          0        n/a          ``grade_layout_1.rst``
+grade-layout-1               rxcfg     final            +0.018    0         +0.016    0          0        n/a          ``grade_layout_1.rst``
+grade-layout-4               rxcfg_sc  final            +0.013    0         +0.018    0          0        n/a          ``grade_layout_1.rst``
+grade-layout-4               rxcfg     final            +0.028    0         +0.016    0          0        n/a          ``grade_layout_1.rst``
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================
