@@ -234,6 +234,7 @@ include tools/eco1.mk
 include tools/lp.mk
 include tools/eco2.mk
 include tools/grade.mk
+include tools/bridge_window.mk
 
 # Netlist simulations that sign-off does not run: reset, clamps and BIST
 include tools/netsim.mk
