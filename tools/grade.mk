@@ -13,11 +13,17 @@ GRADE_FINAL_TOP := $(GRADE_BUILD)/$(TOP)/final/$(TOP)
 # Threshold flavours of the layout; the trial runs without SLVT
 GRADE_VT ?= R L SL
 
+# Every level of the tree above the registers gets the double-spaced rule
+# (the stage scripts ask for half). Without it routing added 16 to 18 ps to
+# the partition's tree on the grade's RTL, and with it 8 ps (the laypnr
+# option comes last and takes precedence).
+GRADE_CTS_ARGS ?= -max_skew 20 -clone_clock_gates -apply_ndr full
+
 # The grade's constraints and stage scripts come first, release 1.2's next.
 # Its pins and bumps are those of every release since 1.0, which the grade's
 # sign-off holds against release 1.3's final top.
 GRADE_SETTINGS = $(LP_SETTINGS) BUILD=$(GRADE_BUILD) FLOW_DIRS="flow/grade flow/lp" \
-  SDC_DIR=constraints/grade CORE_PERIOD_NS=$(GRADE_PERIOD_NS) PNR_VT="$(GRADE_VT)" \
+  SDC_DIR=constraints/grade CORE_PERIOD_NS=$(GRADE_PERIOD_NS) PNR_VT="$(GRADE_VT)" CTS_ARGS="$(GRADE_CTS_ARGS)" \
   SC_RTL="$(GRADE_SC_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
   SYNTH_SCRIPT=tools/synth_grade.tcl SYNTH_SCRIPTS="tools/synth.tcl tools/synth_gated.tcl tools/synth_grade.tcl $(LP_GATE_EXCEPT)" \
   TOP_ECO_REPAIR=tools/grade_top_eco_repair.tcl \

@@ -4,11 +4,14 @@
 # Routing spread the partition's registers over 21 ps at the slow corner and
 # 23 ps at the fast one, where the tree step had them within 13 ps, against
 # the floorplan document's 20 ps. Two groups of leaves set it: one branch's
-# leaves come 10 ps early at both corners and another's 10 ps late. We make
-# the late leaves' parents one size larger and the early leaves one size
-# smaller, each kind on all its cells at once, and keep a round only if the
-# wider of the two corners' spreads narrows while setup and hold stay within
-# 1 ps of their worst, or of 5 and 10 ps where they had more.
+# leaves come 10 ps early at both corners and another's 10 ps late, and where
+# clock gates are the leaves, the gates' own inputs differ by as much. We make
+# late leaves earlier (the parent one size larger, else a gate one threshold
+# flavour faster) and early leaves later (a gate one flavour slower, a buffer
+# one size smaller), each kind on all its cells at once, and keep a round only if the
+# wider of the two corners' spreads narrows while setup stays above 1 ps and
+# hold above 4 ps (or within 1 ps of where they were, if lower). Timing is
+# repaired again on the extracted wires at the end.
 proc even_clock_driver {inst} {
   set master [[$inst getMaster] getName]
   set pin [expr {[string match BUF* $master] ? "A" : "CLK"}]
@@ -45,6 +48,16 @@ proc even_size {master step} {
   return [lindex $sizes [expr {$index + $step}]]
 }
 
+# A clock gate keeps its size, since that is its load on the tree, and
+# changes its threshold flavour instead: step -1 is slower, 1 faster
+proc even_flavour {master step} {
+  if {![regexp {^(ICGx\d+_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} { return "" }
+  set flavours {R L SL}
+  set index [expr {[lsearch $flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavours]} { return "" }
+  return $stem[lindex $flavours $index]
+}
+
 # Moves of one kind: pairs of cell and new master
 proc even_moves {kind} {
   set block [ord::get_db_block]
@@ -63,15 +76,19 @@ proc even_moves {kind} {
       && [tcl::mathfunc::max {*}[dict get $fast $leaf]] > $high(fast) - 5.0}]
     set early [expr {[tcl::mathfunc::min {*}$arrivals] < $low(slow) + 3.0
       && [tcl::mathfunc::min {*}[dict get $fast $leaf]] < $low(fast) + 5.0}]
+    set master [[$inst getMaster] getName]
     if {$kind eq "late" && $late && !$early} {
       set parent [even_clock_driver $inst]
       if {$parent ne "" && [even_size [[$parent getMaster] getName] 1] ne ""} {
         dict set moves [$parent getName] [even_size [[$parent getMaster] getName] 1]
+      } elseif {[even_flavour $master 1] ne ""} {
+        dict set moves $leaf [even_flavour $master 1]
       }
     } elseif {$kind eq "early" && $early && !$late} {
-      set smaller [even_size [[$inst getMaster] getName] -1]
-      if {$smaller ne ""} {
-        dict set moves $leaf $smaller
+      if {[even_flavour $master -1] ne ""} {
+        dict set moves $leaf [even_flavour $master -1]
+      } elseif {[even_size $master -1] ne ""} {
+        dict set moves $leaf [even_size $master -1]
       }
     }
   }
@@ -85,7 +102,7 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts "even: spread [format %.1f $spread] ps, setup [format %.1f $setup], hold [format %.1f $hold]"
 set in_vain 0
-for {set round 0} {$round < 10 && $in_vain < 2} {incr round} {
+for {set round 0} {$round < 12 && $in_vain < 3} {incr round} {
   set kind [lindex {late early} [expr {$round % 2}]]
   set moves [even_moves $kind]
   if {[dict size $moves] == 0} {
@@ -102,7 +119,7 @@ for {set round 0} {$round < 10 && $in_vain < 2} {incr round} {
   set trial_setup [sta::worst_slack -max]
   set trial_hold [sta::worst_slack -min]
   puts "even: $kind, [dict size $moves] cells, spread [format %.1f $trial], setup [format %.1f $trial_setup], hold [format %.1f $trial_hold]"
-  if {$trial < $spread - 0.2 && $trial_setup > min($setup, 5.0) - 1.0 && $trial_hold > min($hold, 10.0) - 1.0} {
+  if {$trial < $spread - 0.2 && $trial_setup > min($setup, 2.0) - 1.0 && $trial_hold > min($hold, 5.0) - 1.0} {
     set spread $trial
     set setup $trial_setup
     set hold $trial_hold
