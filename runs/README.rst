@@ -93,6 +93,8 @@ make-signoff-1.2-1           both      make signoff-    +0.032    0         +0.0
                                        1.2, PASS
 make-signoff-6               both      make signoff,    +0.033    0         +0.017    0          0        n/a          ``make_signoff.rst``
                                        1.3, PASS
+make-signoff-7               both      make signoff,    +0.033    0         +0.017    0          0        n/a          ``make_signoff.rst``
+                                       1.3, PASS
 grade-trial-1                rxcfg_sc  final, no SLVT   -0.001    -0.001    +0.016    0          0        n/a          ``grade_trial_1.rst``
 grade-trial-1                rxcfg     final, no SLVT   -0.023    -0.385    +0.017    0          0        n/a          ``grade_trial_1.rst``
 grade-layout-1               rxcfg_sc  final            +0.029    0         +0.016    0          0        n/a          ``grade_layout_1.rst``

@@ -316,3 +316,38 @@ Run ``make-signoff-6`` was ``make signoff`` on a fresh clone of commit
 
 Both levels' final DEF and GDS equal those of run 5, and the sign-off figures,
 the mutant draws and their survivors are the same as in run 5.
+
+Run 7: release 1.3 from a clean checkout on a new machine
+---------------------------------------------------------
+
+The build folders of runs 5 and 6 were gone with the machine, so release 1.3's
+two GDS files were hashed from a new clean build of its commit. Run
+``make-signoff-7`` was ``make signoff`` on a fresh clone of commit ``e5ef4c4``,
+with an empty build folder and an empty home. As soon as ECO 2's step had
+written both GDS files, their hashes were committed as
+``runs/make_signoff_7.gds.sha256`` (commit ``f1821c4``), before any file of the
+1.2 GHz grade. The run then went on and passed every step in 4,000 s::
+
+  PASS layout (184 s)
+  PASS eco_layout (73 s)
+  PASS release_1.1_gds (0 s)
+  PASS lp_layout (182 s)
+  PASS release_1.2_gds (0 s)
+  PASS eco2_layout (170 s)
+  PASS signoff_rxcfg_sc_eco2 (1519 s)
+      SIGNOFF PASS rxcfg_sc-eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  PASS signoff_rxcfg_eco2 (1722 s)
+      SIGNOFF PASS rxcfg-eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  PASS eco2_equivalence, gating_check, scan_sim, netsim, flat_timing, targets, handoff
+  make signoff: PASS, every step passed
+
+Its sign-off figures repeat run 5's: power 30.455 and 44.407 mW, setup +35.8
+and +32.6 ps, hold +16.5 and +17.5 ps (fast corner), nets rerouted 57 and 91,
+flat timing +12.4 ps setup and +17.2 ps hold, clamp run 25,482 cycles, and
+register skew 16/14 ps in the partition and 17/19 ps at the top. Release 1.1's
+four GDS files and release 1.2's two again matched ``make-signoff-3``'s and
+``make-signoff-4``'s hashes. The top's mutant draw caught 27 of 30, where run 5
+caught 26, since the draw depends on the build's path (testbench notes,
+release 1.3 mutants); the partition's caught 27 of 30 as before. This run's
+build became the working build of the grade, so release 1.3's final DEF files
+there are this run's.
