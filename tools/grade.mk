@@ -13,17 +13,11 @@ GRADE_FINAL_TOP := $(GRADE_BUILD)/$(TOP)/final/$(TOP)
 # Threshold flavours of the layout; the trial runs without SLVT
 GRADE_VT ?= R L SL
 
-# Every level of the tree above the registers gets the double-spaced rule
-# (the stage scripts ask for half). Without it routing added 16 to 18 ps to
-# the partition's tree on the grade's RTL, and with it 8 ps (the laypnr
-# option comes last and takes precedence).
-GRADE_CTS_ARGS ?= -max_skew 20 -clone_clock_gates -apply_ndr full
-
 # The grade's constraints and stage scripts come first, release 1.2's next.
 # Its pins and bumps are those of every release since 1.0, which the grade's
 # sign-off holds against release 1.3's final top.
 GRADE_SETTINGS = $(LP_SETTINGS) BUILD=$(GRADE_BUILD) FLOW_DIRS="flow/grade flow/lp" \
-  SDC_DIR=constraints/grade CORE_PERIOD_NS=$(GRADE_PERIOD_NS) PNR_VT="$(GRADE_VT)" CTS_ARGS="$(GRADE_CTS_ARGS)" \
+  SDC_DIR=constraints/grade CORE_PERIOD_NS=$(GRADE_PERIOD_NS) PNR_VT="$(GRADE_VT)" \
   SC_RTL="$(GRADE_SC_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
   SYNTH_SCRIPT=tools/synth_grade.tcl SYNTH_SCRIPTS="tools/synth.tcl tools/synth_gated.tcl tools/synth_grade.tcl $(LP_GATE_EXCEPT)" \
   TOP_ECO_REPAIR=tools/grade_top_eco_repair.tcl \
@@ -34,6 +28,15 @@ GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 # hook of this folder
 GRADE_SC_ECO_REPAIR := tools/grade_even_tree.tcl
 ifeq ($(FLOW_DIRS),flow/grade flow/lp)
+# Every level of the partition's tree above the registers gets the
+# double-spaced rule (its stage script asks for half, and the laypnr option
+# given last takes precedence). Without it routing added 16 to 18 ps to the
+# partition's tree on the grade's RTL, and with it 8 ps. The top keeps half:
+# with the full rule its routed registers spread over 37 ps, without it 12 ps.
+GRADE_SC_CTS_ARGS := $(CTS_ARGS) -apply_ndr full
+$(BUILD)/$(PARTITION)/clock/clock.odb: CTS_ARGS = $(GRADE_SC_CTS_ARGS)
+$(BUILD)/$(PARTITION)/clock/clock.odb: $$(call stamp,$(PARTITION).clock_rule,flow/$(PARTITION)/clock.tcl,$(GRADE_SC_CTS_ARGS))
+
 $(BUILD)/$(PARTITION)/eco/eco.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) ECO_REPAIR_TCL=$(GRADE_SC_ECO_REPAIR)
 $(BUILD)/$(PARTITION)/eco/eco.odb: $$(call stamp,$(PARTITION).eco_repair,$(GRADE_SC_ECO_REPAIR),)
 endif
