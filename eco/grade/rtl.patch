@@ -103,7 +103,7 @@ diff -ruN a/rtl/rxcfg_bridge_core.sv b/rtl/rxcfg_bridge_core.sv
  // Core half of the bridge, on clk_core. It performs each request level it sees
  // rise as one access on the core register bus and holds the answer under its
 -// acknowledge level. For nine cycles after its reset it performs nothing, and
-+// acknowledge level. For eleven cycles after its reset it performs nothing, and
++// acknowledge level. For twelve cycles after its reset it performs nothing, and
  // a request still high at the end of them is answered with an error, because
  // the request may have risen at the port while the core was in reset.
  module rxcfg_bridge_core (
@@ -130,13 +130,13 @@ diff -ruN a/rtl/rxcfg_bridge_core.sv b/rtl/rxcfg_bridge_core.sv
 +  // 7.5 ns after it rises and the link adds up to one core period (0.833 ns),
 +  // so one that rose just before rst_core_n was released reaches the
 +  // synchronizer up to 8.333 ns after the release. Ten cycles are 8.330 ns,
-+  // just short of that, so the request's first stage can take it 11 cycles
-+  // after the reset synchronizer took the release, and eleven cycles (9.163 ns)
-+  // see it at the last count of the window at the latest. The refusal waits
-+  // for the end of the window, so that the port has taken any answer whose
-+  // acknowledge the reset cut off before the held answer changes.
-+  localparam int START_CYCLES = 11;
-+  localparam logic [3:0] START_LAST = 4'd10;
++  // just short of that, so the request's first stage can take it in the
++  // eleventh cycle, and a synchronizer that takes one cycle longer to resolve
++  // shows it in the twelfth, the window's last (12 cycles, 10.0 ns). The
++  // refusal waits for the end of the window, so that the port has taken any
++  // answer whose acknowledge the reset cut off before the held answer changes.
++  localparam int START_CYCLES = 12;
++  localparam logic [3:0] START_LAST = 4'd11;
  
    core_state_t state;
    logic [3:0] start_count;
