@@ -9,6 +9,43 @@ north edge. This page lists what the chip around the block must provide. Bus
 formats and registers are in the Hokitika-RXCFG interface specification, and
 what the block computes is in the Hokitika-RXCFG specification.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is release 1.3 with ``clk_core`` at 833 ps (1.20 GHz), met
+at the slow corner (SS, 0.63 V, 100 C). It computes exactly what release 1.3
+computes, and for chip integration it replaces release 1.3 as a drop-in. The
+pins, their order, the outline, the M8 and M9 grid, the bump map and the
+register map are release 1.3's, REVISION still reads 0x0103, and the
+partition's abstract has the same pins and outline. Inside, a few long paths
+are cut by registers and both levels are laid out anew (specification, the
+1.2 GHz grade). No cycle count at the ports changes.
+
+What changes for the chip:
+
+- The core clock. ``clk_core`` runs at 833 ps with release 1.3's
+  uncertainties, ``clk_cfg`` stays at 2.5 ns, and both run at 10 ns in scan
+  shift. The port budgets are release 1.3's.
+- Every view is written again from the grade's layouts. ``make grade-handoff``
+  fills ``build/grade/handoff/`` with the same views as ``make handoff`` does,
+  with the timing views at 833 ps, and ``make grade-handoff-check`` reads them
+  back. A chip that took release 1.3 replaces all of them but the UPF, which is
+  unchanged.
+- The register port's reset times that follow from the core period. The core
+  domain refuses a pending request for twelve core cycles after a core reset
+  instead of nine, a request is performed normally from 6.7 ns after
+  ``rst_core_n`` rises instead of 5.5 ns, and a core reset that falls less
+  than 4.1 ns after ``cfg_req`` rises, 4 ns in release 1.3, refuses the request
+  (interface specification, resets during an access).
+- The scan chains keep their ports, clocks and domains, and their lengths
+  follow from the grade's flip-flop counts (see Test).
+- The power. The goals at 1.2 GHz are 35.5 mW for the partition and 51.1 mW
+  for the block (specification, the 1.2 GHz grade). Figures: see the README's
+  table of the grade.
+
+Release 1.3 is still built and signed off by ``make signoff-1.3``, and
+``make signoff`` builds and signs off the grade.
+
 Release 1.3
 -----------
 

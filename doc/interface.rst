@@ -222,6 +222,20 @@ tell when such a request rose at the port, and nine cycles cover one that rose
 just before ``rst_core_n`` did. The port therefore never hangs, but it can wait
 for the length of a core reset.
 
+The 1.2 GHz grade runs ``clk_core`` at 833 ps, and there the refusal window is
+twelve cycles. The window must cover a request that rose just before
+``rst_core_n`` did, which reaches the core domain up to 7.5 ns later plus the
+delay of the link between the clock domains. That delay is bounded by one core
+period, so the window must last beyond 8.333 ns. Nine cycles at 833 ps last
+only 7.497 ns, eleven last 9.163 ns, and the twelfth covers a request
+synchronizer that takes one cycle longer. No cycle count at the ports changes
+in the grade. The port still decides at the third ``clk_cfg`` edge, and an
+access takes the same edges of both clocks. What changes with the window is how late after
+``rst_core_n`` a request is first performed normally, and how long a request
+that was pending during a core reset waits for its ``cfg_error`` (twelve core
+cycles after the reset instead of nine, 10.0 ns instead of 8.57 ns). Both are
+given below (resets during an access).
+
 Resets during an access
 ^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -271,6 +285,51 @@ request that is still high when the reset ends is answered with ``cfg_ack`` and
 it is later answered with ``cfg_error`` (the second and third rows), software
 must read back any register whose write was in flight during a reset of either
 domain.
+
+In the 1.2 GHz grade the table holds as it stands, with the times below for
+the ones that follow from the core period T and the window of N cycles. The
+first two assume that the core's reset synchronizer takes one cycle longer,
+since that is the later case for them.
+
+- The second row's limit is 5 ns less T. The port passes a request on 5 ns
+  after it rises at the earliest, and the core would perform it at the fourth
+  core edge after it arrives. A core reset that falls more than one period
+  before the request arrives holds the core's logic in reset at that edge. This gives
+  5 - 0.952 = 4.05 ns in release 1.3 and 5 - 0.833 = 4.17 ns in the grade.
+- The last row's limit is (N + 2) T less 5 ns. The window ends N cycles after
+  the logic reset, which is released at most three cycles after the first
+  core edge that sees ``rst_core_n`` high. A request that reaches the core
+  half (N + 2) T after ``rst_core_n`` rises therefore comes after the window,
+  and a request reaches it 5 ns after it rises at the earliest. This gives
+  11 x 0.952 - 5 = 5.47 ns in release 1.3 and 14 x 0.833 - 5 = 6.66 ns in the
+  grade.
+- In the first row, a request that rose just before the end of a short core
+  reset reaches the core half at most 7.5 ns plus one period after it rose,
+  8.333 ns in the grade. The core half's synchronizer takes it at the latest
+  eleven periods after the first core edge that sees ``rst_core_n`` high, so
+  the request is seen in the eleventh cycle of the window at the latest, and
+  in the twelfth and last where the synchronizer takes one cycle longer.
+
+=========================================================== ================ ================
+time                                                        release 1.3,     grade,
+                                                            952 ps           833 ps
+=========================================================== ================ ================
+refusal window after a core reset                           9 cycles,        12 cycles,
+                                                            8.57 ns          10.0 ns
+``rst_core_n`` after ``cfg_req`` for a refusal (second row) less than 4 ns   less than 4.1 ns
+``cfg_req`` after ``rst_core_n`` for an access (last row)   5.5 ns or more   6.7 ns or more
+last window cycle to see the first row's request            ninth            eleventh (twelfth
+                                                                             with a slow
+                                                                             synchronizer)
+=========================================================== ================ ================
+
+The other times are counted on ``clk_cfg`` alone and are the same in both: the
+decision 5 to 7.5 ns after ``cfg_req`` rises, 7.5 ns after ``rst_cfg_n`` in
+the last row, and 17.5 ns after ``rst_cfg_n`` for a settled port. In release
+1.3 the first row's request meets a core request synchronizer that takes one
+cycle longer only while the link stays below 0.116 ns, since nine cycles at
+952 ps leave that little beyond 7.5 ns and a period. The grade's twelfth cycle
+covers it with the link at its full bound.
 
 Register map
 ------------

@@ -218,3 +218,55 @@ Macro wrappers
 ``bist_ce``, ``bist_we``, ``bist_addr``, ``bist_wdata`` for the BIST engine, and
 instantiate the kit macro as ``u_macro``. The read data is valid in the cycle
 after the address. ``ce`` is low whenever the macro is not used.
+
+1.2 GHz grade
+-------------
+
+The grade's RTL is release 1.3's with one patch that cuts the paths too long
+for 833 ps. The module tree is unchanged. Two signals change between modules.
+``rxcfg_ingress`` takes ``rst_core_n`` in place of the core port reset and
+synchronizes it itself, so that ``grant_ready``'s port reset comes from a
+register next to the link. ``rxcfg_bridge`` gives ``bus_load`` to
+``rxcfg_regs``, high in the cycle before ``bus_valid``, and the register block
+takes ``bus_addr`` into a register of its own on it.
+
+===================== ======================================== ====================================
+module                registers added                          cycles
+===================== ======================================== ====================================
+``rxcfg_tb_pipe``     ``bits_factor`` (Qm * v / 2) and         ``rate_factor`` 4 after the grant,
+                      ``rate_even`` and ``rate_odd`` in place  was 3
+                      of ``rate_qm``
+``rxcfg_tb_pipe``     ``multiplicand_three``, loaded in        one more, ``TRIPLE`` before
+                      ``TRIPLE``                               ``MULTIPLY``
+``rxcfg_tb_pipe``     ``leading_one`` and ``leading_index``,   one more, ``INDEX`` before ``ROUND``
+                      loaded in ``INDEX``
+``rxcfg_tb_pipe``     ``search_entry`` in place of             none, one probe a cycle
+                      ``search_probe``
+``rxcfg_tb_pipe``     ``bits_even`` and ``bits_odd`` in place  none
+                      of ``res_qm``
+``rxcfg_divider``     none, the quotient bit comes from        one more step, n + 1 for an n-bit
+                      ``partial``                              numerator
+``rxcfg_ratematch``   ``product_carry``                        one more when a carry is left after
+                                                               the last multiplier bit
+``rxcfg_ratematch``   ``block_long``                           none
+``rxcfg_streamer``    ``symbol_end_low`` (6 bits)              none
+``rxcfg_bank``        ``tag_next`` (4 bits a bank)             none
+``rxcfg_ingress``     ``u_sync``, two stages                   none, same edges as the core's
+                                                               synchronizer
+``rxcfg_regs``        ``address`` (12 bits)                    none
+``rxcfg_bridge_core`` none                                     refusal window 11, was 9
+===================== ======================================== ====================================
+
+The divider keeps its ports. A division now runs for ``NUMERATOR_WIDTH + 1``
+steps, and ``done`` comes one cycle later. The rate matcher's multiplier is
+busy while multiplier bits remain or a carry is held, and the sequence already
+waits on ``multiply_busy``, so the extra cycle needs no change there.
+
+In ``rxcfg_bridge_core`` the window is ``START_CYCLES`` 12, with
+``START_LAST`` 11 as the count at which a pending request is refused. The
+window is sized for a request that the port passes on 7.5 ns after it rises
+and that the link delays by one core period, 8.333 ns at 833 ps, which the
+request synchronizer shows in the eleventh cycle, or in the twelfth where it
+takes one cycle longer to resolve. The assertion ``a_window`` follows the parameter.
+The port half, ``rxcfg_bridge_cfg``, and both synchronizers are release
+1.3's.

@@ -579,6 +579,78 @@ cell instances and its 24 macros. The planned sizes of the sign-off limits (108,
 and 52,000 cells, twice the first estimates) stay as they are, and each level's
 synthesized netlist is below 40% of its planned size.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is release 1.3 with ``clk_core`` at 833 ps (1.20 GHz), met at
+the slow corner (SS, 0.63 V, 100 C). It computes exactly what release 1.3
+computes and replaces it as a drop-in. The pins, the outline, the M8 and M9
+grid, the bumps and the register map are release 1.3's, and REVISION still
+reads 0x0103. Both levels are laid out anew for the shorter period.
+
+To make the period, a few long paths are cut by a register. Five of the cuts
+lengthen a step inside a unit:
+
+===================== ====================================== ============= ==========
+unit                  step                                   release 1.3   grade
+===================== ====================================== ============= ==========
+``rxcfg_tb_pipe``     ``R * Qm * v / 2`` after the grant     3 cycles      4 cycles
+``rxcfg_tb_pipe``     ``N_info`` multiply, from its load     6 cycles      7 cycles
+``rxcfg_tb_pipe``     leading one of ``N_info * 1024``       1 cycle       2 cycles
+``rxcfg_divider``     division of an n-bit numerator         n cycles      n + 1
+                                                                           cycles
+``rxcfg_ratematch``   shift-add product of an m-bit          m cycles      m or m + 1
+                      multiplier                                           cycles
+===================== ====================================== ============= ==========
+
+The transport-block pipeline now sums its products by ``Qm * v / 2`` from two
+registered terms, since that factor (1 to 16) never has more than two bits
+set, and loads three times the multiplicand in a step of its own before the
+multiply. The leading one of ``N_info * 1024`` is registered before the
+rounding adds from it. The search of the TBS table still takes one probe a
+cycle, because both entries that can follow are read a cycle ahead. Each
+divider takes the quotient bit from its partial remainder register, so a
+division takes one more step (24 cycles for the limited buffer and k0, 17 for
+``G' / C`` and 23 for ``N_ref``). The rate matcher sums its products in two
+halves with the carry a cycle later, which costs a cycle only when a carry is
+left after the last multiplier bit.
+
+The other cuts cost no cycle. The bank compares the strobe's slot with
+registers only, since it keeps each tag plus one beside the tag. The rate
+matcher registers whether the next code block takes the longer E. The
+streamer sums a symbol's end in two stages, the low five bits in the read
+stage and the rest in the pairing stage. The global registers take the
+address a cycle before ``bus_valid``. The port reset that drops
+``grant_ready`` comes from a synchronizer of the ingress's own, which samples
+``rst_core_n`` at the same edges as the core's.
+
+The RE-map pass still sets the commit time of a full-band grant. The
+full-band grants of the testbench's workload commit within 265 cycles in both,
+against the bound of 412. No cycle count at the ports changes. The first beat of every bus leaves
+8 cycles after the strobe, ``reg_ack`` follows ``reg_valid`` by two cycles, a
+grant reaches its lane 3 cycles after the link takes it, and the register
+port's handshake takes the same edges of both clocks.
+
+The clocks are those of release 1.3 apart from the core period. ``clk_core``
+runs at 833 ps with the same uncertainties, ``clk_cfg`` at 2.5 ns, and both at
+10 ns in scan shift. Every bound on the crossings between them is one core
+period of the grade.
+
+The power budget at 1.2 GHz is 35.5 mW for the partition and 51.1 mW for the
+block. The memories count 19.8 and 26.4 mW as before, since each macro is
+counted at 1.4 mW (256x64) or 0.5 mW (32x46) at any clock. Release 1.2's logic
+goals of 13.7 and 21.6 mW are scaled by 1.2 / 1.05 to 15.7 and 24.7 mW.
+
+The register port's refusal window grows to twelve core cycles
+(``START_CYCLES`` 12). A request can reach the core half 7.5 ns after it rises
+at the port plus the link's delay, which is bounded by one core period, so
+8.333 ns after a core reset that ended just after it rose. Nine cycles at
+833 ps last 7.497 ns and ten 8.330 ns, both short of that. Eleven cycles cover
+the request, and the twelfth covers a request synchronizer that takes one
+cycle longer to resolve, as the reset table allows for. The times of the reset table that follow from the core period are
+given for the grade in the interface specification (register port, resets
+during an access).
+
 Restrictions
 ------------
 
