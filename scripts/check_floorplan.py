@@ -304,7 +304,7 @@ def check_chains(design, level, faults, notes):
                 master = components.get(instance, ("",))[0]
                 if pin == "SI":
                     found.append(instance)
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                elif pin == "A" and CLOCK_PASSING.match(master):
                     output = pin_of.get((instance, "Y"))
                     if output:
                         queue.append(output)
