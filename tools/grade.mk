@@ -10,6 +10,9 @@ GRADE_TOP_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(TOP_RTL))
 GRADE_FINAL_SC := $(GRADE_BUILD)/$(PARTITION)/final/$(PARTITION)
 GRADE_FINAL_TOP := $(GRADE_BUILD)/$(TOP)/final/$(TOP)
 
+# Registers kept ungated: release 1.2's and the grade's own
+GRADE_GATE_EXCEPT := flow/grade/gating_except.txt
+
 # Threshold flavours of the layout; the trial runs without SLVT
 GRADE_VT ?= R L SL
 
@@ -19,7 +22,8 @@ GRADE_VT ?= R L SL
 GRADE_SETTINGS = $(LP_SETTINGS) BUILD=$(GRADE_BUILD) FLOW_DIRS="flow/grade flow/lp" \
   SDC_DIR=constraints/grade CORE_PERIOD_NS=$(GRADE_PERIOD_NS) PNR_VT="$(GRADE_VT)" \
   SC_RTL="$(GRADE_SC_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
-  SYNTH_SCRIPT=tools/synth_grade.tcl SYNTH_SCRIPTS="tools/synth.tcl tools/synth_gated.tcl tools/synth_grade.tcl $(LP_GATE_EXCEPT)" \
+  SYNTH_SCRIPT=tools/synth_grade.tcl SYNTH_SCRIPTS="tools/synth.tcl tools/synth_gated.tcl tools/synth_grade.tcl $(GRADE_GATE_EXCEPT)" \
+  SYNTH_OPTIONS="-gate $(LP_GATE) -gate_min_bits $(LP_GATE_MIN_BITS) -gate_max_bits $(LP_GATE_MAX_BITS) -gate_except $(GRADE_GATE_EXCEPT)" \
   TOP_ECO_REPAIR=tools/grade_top_eco_repair.tcl \
   TOP_ECO_REPAIR_FILES="tools/top_eco_repair.tcl tools/lp_top_eco_repair.tcl tools/grade_even_tree.tcl tools/grade_top_eco_repair.tcl"
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
@@ -34,7 +38,7 @@ ifeq ($(FLOW_DIRS),flow/grade flow/lp)
 # partition's tree on the grade's RTL, and with it 8 ps. The top keeps half:
 # with the full rule its routed registers spread over 37 ps, without it 12 ps.
 GRADE_SC_CTS_ARGS := $(CTS_ARGS) -apply_ndr full
-$(BUILD)/$(PARTITION)/clock/clock.odb: CTS_ARGS = $(GRADE_SC_CTS_ARGS)
+$(BUILD)/$(PARTITION)/clock/clock.odb: private CTS_ARGS = $(GRADE_SC_CTS_ARGS)
 $(BUILD)/$(PARTITION)/clock/clock.odb: $$(call stamp,$(PARTITION).clock_rule,flow/$(PARTITION)/clock.tcl,$(GRADE_SC_CTS_ARGS))
 
 $(BUILD)/$(PARTITION)/eco/eco.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) ECO_REPAIR_TCL=$(GRADE_SC_ECO_REPAIR)
