@@ -432,3 +432,148 @@ M13  Touched nets with wire from V4 up.             (own     Their wire is kept 
 M14  CI time with two benches.                      (own     Release 1.2's bench and mutant draw left   run ``ci-4``
                                                     review)  CI; ``make signoff-1.2`` keeps them.
 ==== ============================================== ======== ========================================== ================================
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The grade runs release 1.3's function with ``clk_core`` at 833 ps. Its RTL
+change is one patch, applied after release 1.3's, that compares the strobe's
+slot with registers only, registers the register address, the rate matcher's
+product halves, its long block select and the streamer's symbol end, adds a
+divider step and two steps of the transport-block pipeline, gives
+``grant_ready`` a synchronizer of its own and sets the refusal window to eleven
+cycles, as the patch stood when it was read. A reader with no part in the change read the patch and every file it
+touches before and after, the specification, the interface specification, the
+microarchitecture, the testbench notes, run grade-trial-1, the grade's crossing
+constraints and the gating exceptions, and worked the cases through the RTL
+cycle by cycle. It ran the three refusal-window rules and short simulations of
+its own, which are not committed: the divider alone at the three widths that
+the lanes use (60,009 divisions), the rate matcher alone on both RTLs with
+3,000 random grants (limited buffer on and off, every rv, 1 to 152 code
+blocks), port traces of the locked bench's runs ``basic +vectors=r1``,
+``tables``, ``slots``, ``reset_core`` and ``port_reset`` on both RTLs at 833
+ps, and bridge sweeps around the end of the refusal window. Each comparison was
+seen to fail on a bad input. Sign-off's ``design`` and ``bench`` of
+``rxcfg-1200`` passed on the grade's RTL (16 of 16 items, commit time 265
+cycles, strobe latency 8). It ran no mutants, synthesis, equivalence, timing or
+layout. G1 to G5 are the change's own review. The review ran beside the first
+layouts of the patch, not before them, and the last column gives what covers
+each item now, after the fixes that followed it.
+
+==== ============================================== ======== ========================================== ======================================
+#    failing case                                   severity fix                                        covered by
+==== ============================================== ======== ========================================== ======================================
+G1   The refusal window's nine cycles were sized    serious  ``START_CYCLES`` is 12 (10.0 ns against    ``make grade-bridge-window`` (BRIDGE
+     for 952 ps and last 7.50 ns at 833 ps. A write          7.5 + 0.833 = 8.333 ns). Eleven cycles,    PASS, 67 cases) and ``make
+     whose ``cfg_req`` rises at 0 ns, with                   as read here, left their last 0.83 ns to   grade-bridge-window-release`` (corner
+     ``rst_core_n`` released at 0.01 ns, is passed           a synchronizer that resolves a cycle late, case written); step
+     on at 7.49 ns, crosses the link in up to one            which a link at its full bound used up, so ``refusal_window`` of ``make signoff``
+     core period and reaches the core's first stage          a twelfth was added. The grade's crossing
+     near 8.35 ns, after the window's last sampling          bound is 833 ps.
+     edge at 7.52 ns, so it is performed without
+     ``cfg_error``.
+G2   Sign-off needs 26 of 30 mutants caught, and    serious  The grade may add a testbench patch with   sign-off ``mutants`` of ``rxcfg-1200``
+     release 1.3's top caught exactly 26. New                checks and runs, where the grade's own     and ``rxcfg_sc-1200`` (testbench notes,
+     pipeline registers are drawn afresh, and a              draws leave a survivor that a better test  mutants of the 1.2 GHz grade)
+                                                             can reach.
+     lost reset on a register that is loaded before
+     any use cannot be seen. Of the new registers
+     only ``product_carry`` of the rate matcher has
+     a reset, and every multiply start clears it.
+G3   The power goals must count the memories at the medium   19.8 + 13.7 × 952 / 833 = 35.46 mW in the  ``power_mw`` goals of
+     specification's figures and scale only the              partition and 26.4 + 21.6 x 952 / 833 =    ``rxcfg_sc-1200`` and ``rxcfg-1200``
+     logic share with the clock.                             51.09 mW at the top. The configurations
+                                                             hold 35.5 and 51.1 mW.
+G4   With both release 1.3 and the grade in CI its  medium   Release 1.3 leaves CI, which runs the      the CI record, CI 5
+     time would double.                                      grade's bench, mutants, flow and checks
+                                                             and gives every step's time.
+G5   Release 1.3's GDS must be held to hashes taken minor    ``runs/make_signoff_7.gds.sha256`` came in step ``release_1.3_gds`` of ``make
+     before the grade's work began.                          with ``f1821c4``, before the grade's first signoff``
+                                                             commit ``44aeb81``.
+N1   The interface still gives nine cycles, the     medium   The interface now gives twelve cycles, the bench sweeps with
+     ninth cycle and 5.5 ns, and the specification           eleventh or twelfth cycle and 6.7 ns (14   ``+first_ns=3 +last_ns=7
+     nine cycles. With the refusal window's 11               x 0.833 - 5), and the specification        +req_lag_ns=2.49`` run here; the
+     cycles a request passed on 5.01 ns after it             twelve cycles. The second row reads 4.1 ns interface specification, resets during
+     rose, with no link delay, is refused up to              (5 - 0.833 = 4.17 ns).                     an access
+     4.96 ns after ``rst_core_n`` rises (4.48 ns
+     for release 1.3 at 952 ps). The table allows a
+     synchronizer a cycle late, which puts the
+     bound at (11 + 2) × 0.833 - 5 = 5.83 ns, so a
+     request rising 5.5 ns after the reset can be
+     refused where the table promises it performed.
+N2   The two added steps of the transport-block     medium   The rules and the grade's run record must  port traces of runs ``tables`` and
+     pipeline (``TRIPLE`` and ``INDEX``) lie                 name the pipeline's two steps. The         ``basic +vectors=r1`` on both RTLs,
+     outside the cycles that the change's rules              specification's section on the grade now   run here; run ``workload``
+     allow, and they show at the ports. A grant              lists them. They stay, since the ports see (``commit_cycles`` 265); the
+                                                             a commit bound of 412 cycles, not a fixed  specification, the 1.2 GHz grade
+                                                             count, and every commit stays within it.
+     that the lane drops on its plan keeps the lane
+     in drain until the pipeline is done, so the
+     next grant leaves the queue two cycles later.
+     In run ``tables``, with the same pins, lane
+     0's first grant (PRBs 10 to 13, symbol 2 only)
+     is dropped, and the next commits at 957.432 ns
+     against 955.764 ns on release 1.3, both with a
+     commit time of 265. The two cycles also add to
+     the rate matcher's own on grants whose commit
+     waits for it.
+N3   ``grant_ready`` now drops from a synchronizer  minor    No transfer meets the edge that captures   run ``reset_core`` (synchronizers that
+     of its own in the ingress, while the                    reset, so the port is sound, but with no   resolve at once); the skew has no test
+     specification says that the core's second               cycle to spare. The specification's
+     reset stage drops ``grant_ready`` and                   section on the grade describes the link's
+     ``cfg_ack`` at once. If ``rst_core_n`` falls            own synchronizer; the skew stays untested
+                                                             and is listed as open.
+     inside the setup window of edge r1, the core's
+     synchronizer can take it at r1 and the
+     ingress's at r2. ``grant_ready`` then falls
+     after r3, a transfer at r3 is taken while the
+     logic still runs, and the logic reset clears
+     it at r4, where ``grant_ready`` is already
+     low.
+N4   ``product_carry`` in the rate matcher has a    minor    ``*u_ratematch.product_carry`` is listed   ``make grade-gating-check`` (step
+     synchronous reset with priority over its                in the grade's own gating exceptions,      ``gating_check`` of ``make signoff``)
+     enable, the case that the gating exceptions             beside the global registers' address copy,
+                                                             which the gating check itself found.
+     exist for, and is not listed. The grade's
+     synthesized top leaves it on ``clk_core`` only
+     because one bit is below the gate minimum of
+     four.
+==== ============================================== ======== ========================================== ======================================
+
+
+The paths that the ports show were found unchanged. No stage was added between
+the strobe and the first east word, so every lane still sends it 8 cycles after
+the strobe, and ``reg_ack`` still follows ``reg_valid`` by two cycles. The
+bank's ``passed`` test on ``tag_next`` (the slot 0 to 7 after the tag plus one)
+equals release 1.3's test of 1 to 8 slots behind, ``due`` is the same compare,
+and both tags load at the commit edge, also when a commit and a slot-start
+strobe share a cycle. The core register bus loads the address at the edge that
+raises ``bus_valid``, so every decode, the REVISION read (0x0103) and the
+refused read of offset 0x07 answer in the same cycle as before. The held words
+are read two core edges after the synchronizer's first stage takes the request,
+so a core cycle is left over the crossing bound. ``bus_load`` keeps release
+1.3's condition, port reset included. The divider gives restoring division's
+quotient and remainder one cycle later, and each user waits on ``busy`` (the
+rate matcher in ``LIMIT``, ``OFFSET`` and ``SHARE``, the transport-block
+pipeline in ``FINISH``). The rate matcher wrote release 1.3's descriptors for
+all 3,000 grants, 1 to 5 cycles later and in 230 cycles at most, against 227.
+In the transport-block pipeline ``rate_factor`` settles four cycles after the
+grant is taken and ``LOAD`` reads it two cycles later at the earliest,
+``bits_factor`` is ready a cycle before the plan, the registered table probes
+follow release 1.3's search, and the leading one is taken from the same
+product. The streamer's symbol end, summed as 5 low bits and then the high bits
+with the carry, equals the 21-bit sum, and both halves come from the same read
+word. The port traces matched release 1.3's in every east beat, ``grant_ready``
+change and register answer, the strobes of run ``slots`` 31 and 32 cycles after
+the last one among them, except for one access in each of the runs
+``reset_core`` and ``port_reset`` right after a core reset. In ``port_reset``
+the request rose 2.09 ns after ``rst_core_n``. Release 1.3's nine cycles at 833
+ps performed both, and the grade refused them with ``cfg_error``, as the reset
+table allows before 5.5 ns. ``a_window`` still means that no access comes
+within ``START_CYCLES`` + 1 cycles of the logic reset's release, and it failed
+on a copy whose window ends a cycle early. The link's new synchronizer matches
+the scan flow's barred chain ends (``*u_sync.*``) and the floorplan check's
+synchronizer rule. The bridge bench runs with ideal clocks, so a later
+``clk_cfg`` tree at the port half than ``clk_core``'s at the core half adds to
+the link, and the window's 0.83 ns to spare must also cover that difference,
+which this review did not measure.
