@@ -41,6 +41,13 @@ GRADE_SC_CTS_ARGS := $(CTS_ARGS) -apply_ndr full
 $(BUILD)/$(PARTITION)/clock/clock.odb: private CTS_ARGS = $(GRADE_SC_CTS_ARGS)
 $(BUILD)/$(PARTITION)/clock/clock.odb: $$(call stamp,$(PARTITION).clock_rule,flow/$(PARTITION)/clock.tcl,$(GRADE_SC_CTS_ARGS))
 
+# The top's leaves span at most 20 um. Its routed registers spread over 21 to
+# 29 ps where the tree step had 13 to 18 ps, and both ends of the spread were
+# leaves with 33 to 36 um of wire, whose delay routing changes the most.
+GRADE_TOP_CTS_ARGS := $(CTS_ARGS) -sink_clustering_max_diameter 20
+$(BUILD)/$(TOP)/clock/clock.odb: private CTS_ARGS = $(GRADE_TOP_CTS_ARGS)
+$(BUILD)/$(TOP)/clock/clock.odb: $$(call stamp,$(TOP).clock_rule,flow/$(TOP)/clock.tcl,$(GRADE_TOP_CTS_ARGS))
+
 $(BUILD)/$(PARTITION)/eco/eco.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) ECO_REPAIR_TCL=$(GRADE_SC_ECO_REPAIR)
 $(BUILD)/$(PARTITION)/eco/eco.odb: $$(call stamp,$(PARTITION).eco_repair,$(GRADE_SC_ECO_REPAIR),)
 endif

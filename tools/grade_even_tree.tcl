@@ -7,7 +7,8 @@
 # leaves come 10 ps early at both corners and another's 10 ps late, and where
 # clock gates are the leaves, the gates' own inputs differ by as much. We make
 # late leaves earlier (the parent one size larger, else a gate one threshold
-# flavour faster) and early leaves later (a gate one flavour slower, a buffer
+# flavour faster, and in a round of its own a buffer leaf one size larger, for
+# leaves late by their own long wire) and early leaves later (a gate one flavour slower, a buffer
 # one size smaller), each kind on all its cells at once, and keep a round only if the
 # wider of the two corners' spreads narrows while setup stays above 1 ps and
 # hold above 4 ps (or within 1 ps of where they were, if lower). Timing is
@@ -78,11 +79,22 @@ proc even_moves {kind} {
       && [tcl::mathfunc::min {*}[dict get $fast $leaf]] < $low(fast) + 5.0}]
     set master [[$inst getMaster] getName]
     if {$kind eq "late" && $late && !$early} {
+      # The nearest buffer above the leaf that can grow, up to three levels
       set parent [even_clock_driver $inst]
+      for {set level 0} {$level < 3 && $parent ne ""} {incr level} {
+        if {[even_size [[$parent getMaster] getName] 1] ne ""} {
+          break
+        }
+        set parent [even_clock_driver $parent]
+      }
       if {$parent ne "" && [even_size [[$parent getMaster] getName] 1] ne ""} {
         dict set moves [$parent getName] [even_size [[$parent getMaster] getName] 1]
       } elseif {[even_flavour $master 1] ne ""} {
         dict set moves $leaf [even_flavour $master 1]
+      }
+    } elseif {$kind eq "late_leaf" && $late && !$early} {
+      if {[even_size $master 1] ne ""} {
+        dict set moves $leaf [even_size $master 1]
       }
     } elseif {$kind eq "early" && $early && !$late} {
       if {[even_flavour $master -1] ne ""} {
@@ -102,8 +114,8 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts "even: spread [format %.1f $spread] ps, setup [format %.1f $setup], hold [format %.1f $hold]"
 set in_vain 0
-for {set round 0} {$round < 12 && $in_vain < 3} {incr round} {
-  set kind [lindex {late early} [expr {$round % 2}]]
+for {set round 0} {$round < 15 && $in_vain < 3} {incr round} {
+  set kind [lindex {late early late_leaf} [expr {$round % 3}]]
   set moves [even_moves $kind]
   if {[dict size $moves] == 0} {
     incr in_vain
