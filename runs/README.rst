@@ -101,4 +101,7 @@ grade-layout-1               rxcfg_sc  final            +0.029    0         +0.0
 grade-layout-1               rxcfg     final            +0.018    0         +0.016    0          0        n/a          ``grade_layout_1.rst``
 grade-layout-4               rxcfg_sc  final            +0.013    0         +0.018    0          0        n/a          ``grade_layout_1.rst``
 grade-layout-4               rxcfg     final            +0.028    0         +0.016    0          0        n/a          ``grade_layout_1.rst``
+grade-layout-9               rxcfg     final            +0.011    0         +0.018    0          0        n/a          ``grade_layout_2.rst``
+grade-layout-10              rxcfg_sc  final            +0.023    0         +0.015    0          0        n/a          ``grade_layout_2.rst``
+grade-layout-10              rxcfg     final            +0.031    0         +0.017    0          0        n/a          ``grade_layout_2.rst``
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================
