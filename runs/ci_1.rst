@@ -92,12 +92,12 @@ signoff-1.1`` rebuild and sign them off, and ``make signoff`` rebuilds release
 the patched RTL's bench, coverage and mutants at both levels, release 1.2's
 synthesis and layout at full size through detailed routing to GDS at both
 levels, the early runs on both synthesized and both placed netlists, the
-routed levels' placement, supply, routing and slack checks, eqcheck of both
-final netlists against the patched RTL, the floorplan and scan check with its
-bad inputs (two clocks in one chain among them), the supply-source check and
-the gating check with their bad inputs. The release's pins and bump map come
-from release 1.0's partition and the top's early stages, which the layout
-steps build first.
+routed levels' placement, supply, routing and slack checks, the equivalence
+checker on both final netlists against the patched RTL, the floorplan and scan
+check with its bad inputs (two clocks in one chain among them), the
+supply-source check and the gating check with their bad inputs. The release's
+pins and bump map come from release 1.0's partition and the top's early
+stages, which the layout steps build first.
 
 Run ``ci-3`` was ``.ci/run`` on a fresh clone of commit ``8760d21`` with an
 empty home and no build folder, on a machine that ran nothing else. It
@@ -164,3 +164,74 @@ levels with their frozen checks, ends at about 700 s. Commits after
 nets held in the later routes and change documents; CI did not run on them
 here. CI on ``e5ef4c4`` passed in 1,926 s, two minutes over
 the aim; its step times are not on record here.
+
+CI 5: the 1.2 GHz grade
+-----------------------
+
+From the 1.2 GHz grade on, CI runs the grade (``clk_core`` at 833 ps) and
+leaves release 1.3. Release 1.3's layouts, ECO 2 with its frozen checks and
+the splice and trim bad inputs, and release 1.3's own bench, coverage and
+mutant draws leave CI, as the flows of releases 1.0 to 1.2 did. Each earlier
+release is rebuilt and signed off by its own target, and ``make signoff``
+builds release 1.3, holds its GDS to those of run ``make-signoff-7`` and then
+lays out and signs off the grade.
+
+=========== ======================
+release     rebuilt and signed off
+=========== ======================
+1.3         ``make signoff-1.3``
+1.2         ``make signoff-1.2``
+1.1         ``make signoff-1.1``
+1.0         ``make signoff-base``
+=========== ======================
+
+The function runs and the layout chain run side by side, and every check
+starts as soon as the files it reads are written:
+
+=================== ================================================== =======
+step                what it runs                                       threads
+=================== ================================================== =======
+sources             the grade's sources, release 1.1's and 1.3's, and  1
+                    release 1.3's vector sets, which the grade reads
+function_sc,        bench, coverage and mutants of ``rxcfg_sc_1200``   5 each
+function_top        and ``rxcfg_1200``
+model               the model's unit tests                             1
+refusal_window      the register port's refusal window on the grade's  1
+                    RTL at 833 ps, and release 1.3's RTL at 833 ps,
+                    which must let the corner case's write through
+synth               macro views, the grade's synthesis of both levels  8
+layout_sc           release 1.0's partition floorplan, then the        8
+                    grade's partition to GDS and its views
+layout_top          release 1.0's partition layout and the top's       8
+                    early stages, then the grade's top to GDS
+early_synth_sc,     early runs of both levels on the synthesized and   1 each
+early_synth_top,    the placed netlists
+early_place_sc,
+early_place_top
+floorplan,          floorplan and scan check, and its three bad inputs 1 each
+floorplan_bad_input
+supply              the top's supply sources against release 1.3's,    1
+                    and the moved bump on the grade's sources
+equivalence         both final netlists against the grade's RTL        2
+gating              both synthesized netlists, and the two bad         1
+                    netlists made from the grade's partition
+scan                scan shift simulation of both final netlists       1
+=================== ================================================== =======
+
+The bad inputs of the supply and gating checks read release 1.2's files by
+default, which CI no longer builds. The script points them at the grade's
+files by make settings, and the moved bump is judged against release 1.3's
+configuration, as ``make grade-supply-check`` judges the real sources. The
+makefiles are unchanged.
+
+No run of this script is on record yet. It was written on commit ``50d9b61``
+and was not run on a fresh clone, so its step times, its total and whether it
+meets the aim of 30 minutes are open. Three steps' commands were run alone in
+a build folder of their own. The refusal window passed its 67 cases on the
+grade's RTL and failed 8 of 67 on release 1.3's, the corner case among them,
+as its bad input must. The supply and gating commands ran on copies of the
+grade's grid sources and synthesized netlists from a working build, where
+both checks passed and each bad input failed as expected. The sources and
+model steps, the layout, the early runs, the floorplan checks, equivalence,
+scan and the function runs have not run. In ``ci-4`` the longest steps were the mutant draws
+of release 1.3's RTL (1,565 s and 1,742 s at five cores).
