@@ -743,6 +743,56 @@ top       east     0       60    60
 total              57      583   640
 ========= ======== ======= ===== =====
 
+The 1.2 GHz grade
+-----------------
+
+The grade keeps the floorplan of release 1.3 as it stands: the outline, the
+pins and their order, the macro rows, the lane columns, the regions of the top,
+the M8 and M9 grid and the bump map. The trial at 833 ps without SLVT (run
+``grade-trial-1``) failed on logic depth and on one long enable wire inside
+lane 0's transport-block pipeline, and no failing path ran between regions, so
+the grade's RTL and tree take the 119 ps and the regions stay. Placement,
+clock tree and routing are new. The streamer's output registers and the east
+stage keep their regions, since flat timing of the final layouts reads +71.7 ps
+on the worst path out of the partition and +160.1 ps on the worst path into
+it.
+
+The partition's port budgets are derived again from the top's layout at
+833 ps. The top keeps its share of 380 ps ahead of the partition's inputs and
+570 ps behind its outputs, since that share is the top's own delay and does not
+shrink with the period. Of the 803 ps that 833 ps leave after setup
+uncertainty, the partition then has 423 ps behind an input pin and 233 ps ahead
+of an output pin, and its own layout meets both. The paths across the pins
+have the room above in flat timing, so the split holds on both sides.
+
+The clock trees change in three ways, each from the routed figures of the
+grade's layouts (run records Grade layout 1 and 2):
+
+- Every level of the partition's tree above the registers takes the
+  double-spaced rule, where release 1.3 gives it to half the levels. Routing
+  otherwise added 16 to 18 ps to the partition's tree, whose clock gates'
+  inputs then differed by 30 ps.
+- Each leaf of the top's tree spans at most 20 um. Both ends of the top's
+  routed spread were leaves with 33 to 36 um of wire.
+- The ECO stage of both levels evens the routed tree by leaf (late leaves
+  earlier, early leaves later, a round kept only if the spread narrows while
+  setup and hold hold), after release 1.2's own evening at the top.
+
+On the final layouts the registers' arrivals spread over 14 ps at both corners
+in the partition and 18 and 19 ps at the top's slow and fast corners, within
+the bound of 20 ps, and the partition's registers arrive within 5 ps of the
+top's mean.
+
+The 640 spare gates are placed again on the same 25 um grid by the routed
+database's stage, 360 in 36 clusters in the partition and 280 in 28 at the
+top. SLVT takes 9.0% of the partition's cells and 3.3% of the top's, against
+25%.
+
+.. image:: images/rxcfg_1200_merged.png
+
+The merged top of the grade (``make image-merged
+MERGED_GDS=build/grade/rxcfg/final/rxcfg.gds``), drawn like release 1.2's.
+
 Open items
 ----------
 
