@@ -77,6 +77,20 @@ rxcfg_sc,setup_slack_ns,0.054393
 rxcfg_sc,synth_cells,40388
 rxcfg_sc,timed_endpoints,59382
 rxcfg_sc,wire_length_um,392137
+rxcfg_sc-1200,bench_commit_cycles,265
+rxcfg_sc-1200,bench_strobe_latency_cycles,8
+rxcfg_sc-1200,cell_area_um2,7159.95
+rxcfg_sc-1200,core_area_um2,20720.2
+rxcfg_sc-1200,die_area_um2,21362.4
+rxcfg_sc-1200,excepted_endpoints,0
+rxcfg_sc-1200,exceptions,5
+rxcfg_sc-1200,hold_slack_ns,0.014355
+rxcfg_sc-1200,period_ns,0.833
+rxcfg_sc-1200,power_mw,32.3488
+rxcfg_sc-1200,setup_slack_ns,0.028394
+rxcfg_sc-1200,synth_cells,36811
+rxcfg_sc-1200,timed_endpoints,62262
+rxcfg_sc-1200,wire_length_um,398060
 rxcfg_sc-eco1,bench_commit_cycles,265
 rxcfg_sc-eco1,bench_strobe_latency_cycles,8
 rxcfg_sc-eco1,cell_area_um2,7099.92
