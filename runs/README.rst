@@ -104,4 +104,7 @@ grade-layout-4               rxcfg     final            +0.028    0         +0.0
 grade-layout-9               rxcfg     final            +0.011    0         +0.018    0          0        n/a          ``grade_layout_2.rst``
 grade-layout-10              rxcfg_sc  final            +0.023    0         +0.015    0          0        n/a          ``grade_layout_2.rst``
 grade-layout-10              rxcfg     final            +0.031    0         +0.017    0          0        n/a          ``grade_layout_2.rst``
+ci-5                         both      CI, 18 of 18,    n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
+                                       1.2 GHz grade
+signoff-grade-sc-1           rxcfg_sc  sign-off, PASS   +0.028    0         +0.014    0          0        7,160        ``signoff_grade.rst``
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

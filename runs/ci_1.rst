@@ -224,14 +224,35 @@ files by make settings, and the moved bump is judged against release 1.3's
 configuration, as ``make grade-supply-check`` judges the real sources. The
 makefiles are unchanged.
 
-No run of this script is on record yet. It was written on commit ``50d9b61``
-and was not run on a fresh clone, so its step times, its total and whether it
-meets the aim of 30 minutes are open. Three steps' commands were run alone in
-a build folder of their own. The refusal window passed its 67 cases on the
-grade's RTL and failed 8 of 67 on release 1.3's, the corner case among them,
-as its bad input must. The supply and gating commands ran on copies of the
-grade's grid sources and synthesized netlists from a working build, where
-both checks passed and each bad input failed as expected. The sources and
-model steps, the layout, the early runs, the floorplan checks, equivalence,
-scan and the function runs have not run. In ``ci-4`` the longest steps were the mutant draws
-of release 1.3's RTL (1,565 s and 1,742 s at five cores).
+Run ``ci-5`` was ``bash .ci/run`` on a fresh clone of commit ``e5b93f3`` with
+an empty home and an empty build folder, while a sign-off run of the
+partition ran beside it on the same machine (load about 20 on 15 cores at
+times). It passed 18 of 18 steps in 2,056 s::
+
+  PASS sources (6 s)
+  PASS model (19 s)
+  PASS refusal_window (2 s)
+  PASS synth (32 s)
+  PASS early_synth_sc (308 s)
+  PASS layout_sc (330 s)
+  PASS early_synth_top (203 s)
+  PASS layout_top (348 s)
+  PASS supply (1 s)
+  PASS floorplan (5 s)
+  PASS scan (7 s)
+  PASS gating (7 s)
+  PASS floorplan_bad_input (8 s)
+  PASS equivalence (24 s)
+  PASS early_place_sc (477 s)
+  PASS early_place_top (322 s)
+  PASS function_sc (1743 s)
+  PASS function_top (2050 s)
+  CI took 2056 s
+  18 passed, 0 failed
+
+The run missed the aim of 30 minutes by 4 minutes. The longest step is the
+top's function run (2,050 s at five cores), whose mutant draw starts with the
+first step and ends last, as in ``ci-4``; the whole layout chain with its
+checks ended before 1,200 s. The sign-off run beside it took cores from both
+function runs, so a run on a machine of its own should be shorter, but that
+was not measured.
