@@ -6,58 +6,77 @@ carrier lanes the transport block, the LDPC code blocks and their rate matching,
 and a resource-element map of the slot, commits the results per slot into
 ping-pong banks, and streams the active bank east to the demapper, the
 descrambler and the LDPC decoder on every symbol strobe. It is built in ASAP7
-for 1.05 GHz with 24 SRAM macros. Lanes 1 to 3 form a hardened partition on the
-switched rail VDD_SC, and the rest of the block stays on VDD_AO.
+with 24 SRAM macros in two speed grades: release 1.3 at 1.05 GHz and its
+1.2 GHz grade. Lanes 1 to 3 form a hardened partition on the switched rail
+VDD_SC, and the rest of the block stays on VDD_AO.
 
-![Merged layout of release 1.2: lane 0's column in the west, the partition's three lanes with their cells and wires in the middle, the east strip and the south band; memories outlined](doc/images/rxcfg_lp_merged.png)
+![Merged layout of the 1.2 GHz grade: lane 0's column in the west, the partition's three lanes with their cells and wires in the middle, the east strip and the south band; memories outlined](doc/images/rxcfg_1200_merged.png)
 
 The regions and macros are easier to tell apart in [the region picture](doc/images/rxcfg_regions.png).
 
-**Release 1.3** is release 1.2 with a metal-only ECO (ECO 2) that adds two
-things for the LDPC decoder and for software:
+**The 1.2 GHz grade** runs release 1.3's function with `clk_core` at 833 ps
+(1.20 GHz) at SS, 0.63 V, 100 C, as a drop-in for release 1.3: the same pins,
+pin order, outline, M8 and M9 grid, bumps and register map (REVISION reads
+0x0103). Its RTL is release 1.3's with one more patch, `eco/grade/rtl.patch`,
+that cuts the long paths of the strobe's slot into the bank state, the
+transport-block pipeline, the rate matcher, the dividers, the streamer's
+symbol end, the register address and `grant_ready`'s port reset, and raises
+the register port's refusal window to 12 core cycles. No cycle count at the
+ports changes. Both levels are laid out anew, with the floorplan of release
+1.3 and a new placement, tree and routing. Both levels are signed off in the working build: SIGNOFF PASS on `rxcfg_sc-1200` and `rxcfg-1200` (runs `signoff-grade-sc-1` and `signoff-grade-top-1`). A clean `make signoff` of the grade (run `make-signoff-8`) had not finished when this was written.
 
-- Bit 58 of the LDPC decoder bus's code-block word is 1 on the grant's first
-  code block and 0 on every other, on every lane, so the decoder finds where a
-  transport block's code blocks start without counting words.
-- A read-only global register REVISION at offset 0x06 reads 0x0103. Releases
-  1.0 to 1.2 answer that offset with `cfg_error`, so software can tell a
-  release with bit 58 from one without it.
-
-Both are built from release 1.2's spare gates on release 1.2's routed
-databases: 24 spare gates in the partition and 33 at the top, with every cell
-of release 1.2 in its place and every layer from V4 up unchanged, so only the
-masks of M1 to M4 and V1 to V3 are made again. The pins, outline, grid and
-bump map are release 1.2's. The changes come as patches in `eco/eco2/` on top
-of ECO 1's, applied to a copy of the locked sources by `make eco2-src`, and
-every vector set is generated from the patched model into `build/eco2/vectors`.
-Release 1.3 is signed off at both levels: run `make-signoff-5`, `make
-signoff` on a fresh clone of commit `e5ef4c4` with an empty build folder,
-passed every step in 81 minutes, with SIGNOFF PASS on `rxcfg_sc-eco2` and
-SIGNOFF PASS on `rxcfg-eco2`. The figures below are that run's. Run
-`make-signoff-6` repeated it on commit `8a96548`, whose summary fails a step
-on any missing figure, with the same files and figures. Later commits change
-only documents.
-
-Release 1.2 (new base layers with clock gating, 30.45 mW partition and 44.40
-mW block on the workload) was signed off by a clean `make signoff` of commit
-`7ca0960` (run `make-signoff-4`); its two GDS files are hashed in
-`runs/make_signoff_4.gds.sha256`, and `make signoff-1.2` signs it off again
-(run `make-signoff-1.2-1`, every step passed, in `make-signoff-5`'s clean
-build).
-Release 1.1 (ECO 1, the lane setting `lte_crs_alt`) was signed off by run
-`make-signoff-3` on commit `5bc6e67` and `make signoff-1.1` signs it off
-again; release 1.0 (design of `fe89d96`) is signed off by `make
-signoff-base`. All build from the same sources: `make signoff` builds
-release 1.1's layouts and holds their four GDS files to `make-signoff-3`'s,
-then release 1.2's and holds its two GDS files to `make-signoff-4`'s, byte for
-byte, before ECO 2.
+**Release 1.3** is release 1.2 with a metal-only ECO (ECO 2): bit 58 of the
+LDPC decoder bus's code-block word marks a grant's first code block, and a
+read-only global register REVISION at offset 0x06 reads 0x0103. It is signed
+off at both levels by run `make-signoff-5` (a clean `make signoff` of
+`e5ef4c4`), again by `make-signoff-6` and, on a new machine, by
+`make-signoff-7`, whose two GDS files are hashed in
+`runs/make_signoff_7.gds.sha256`. `make signoff-1.3` signs it off again.
+Release 1.2 (new base layers with clock gating) is signed off by
+`make-signoff-4` and `make signoff-1.2`, release 1.1 (ECO 1) by
+`make-signoff-3` and `make signoff-1.1`, and release 1.0 by `make
+signoff-base`. All build from the same sources: `make signoff` builds release
+1.1's layouts and holds their four GDS files to `make-signoff-3`'s, release
+1.2's two to `make-signoff-4`'s and release 1.3's two to `make-signoff-7`'s,
+byte for byte, before it lays out the grade.
 
 ## Targets and results
 
-Release 1.3's figures come from run `make-signoff-5` (record Make signoff,
-run 5). They equal to the last digit those of runs `signoff-eco2-sc-1` and
-`signoff-eco2-top-1` in the working build (record `signoff-eco2`), whose final
-files the clean build rebuilt byte for byte.
+### The 1.2 GHz grade
+
+The grade's figures come from runs `signoff-grade-sc-1` and `signoff-grade-top-1`, `signoff run --record` in the working build on the layouts of run `grade-layout-10` at commit `fd65512` and later (record Sign-off of the 1.2 GHz grade), and from the project's checks on the same layouts.
+
+| target of the grade | measured | run |
+|---|---|---|
+| `clk_core` at 833 ps at SS, 0.63 V, 100 C, all four modes, both levels | setup +28.4 ps partition, +37.6 ps top; every mode and corner met, the gates' enables among them | sign-off `slack` of `rxcfg_sc-1200`, `rxcfg-1200` |
+| Hold at FF with 8 ps uncertainty | +14.4 ps partition, +17.4 ps top | sign-off `slack` |
+| Flat timing across the hierarchy | +26.9 ps setup, +15.1 ps hold, 0 failing in every mode | `make flat-timing` with the grade's constraints |
+| Port budgets 380 / 430 / 475 ps and 1.25 ns from the mean clock arrival; the partition's derived again | as given; the partition keeps the top's share of 380 and 570 ps, and flat timing reads +160 ps into and +72 ps out of it | sign-off, both levels; the floorplan document |
+| Strobe to first east word at most 8 cycles, equal on every lane | 8 cycles on every bus of every lane | testbench `workload` (`bench_strobe_latency_cycles`) |
+| Full-band commit within 412 cycles at W = 16 | 265 cycles | testbench `workload` (`bench_commit_cycles`) |
+| Power on the workload at 1.2 GHz at most 35.5 mW (partition) and 51.1 mW (block) | 32.349 mW and 47.565 mW | sign-off `power` goals |
+| SLVT at most 25% of cells at each level | 9.0% partition, 3.3% top | `make signoff`, targets step |
+| IR drop at 1.25 times the workload within 1.9% (top) and 0.5% (partition) per rail, summed against 3% | at the workload VDD_AO 1.02% (top), VDD_SC 0.78% top + 0.18% partition, VSS 0.84% + 0.20%; at 1.25 times: 1.27%, 1.20%, 1.30% against 3% | sign-off `ir`, both levels |
+| Register skew within 20 ps | 14 / 14 ps partition, 18 / 19 ps top (slow / fast); the partition's registers within 5 ps of the top's mean | targets step |
+| Signals on M1 to M7 | signals on M2 to M7 | sign-off `routing` |
+| Release 1.3's function and register map; every unit and all 24 macros | release 1.3's bench and vectors pass unchanged on the grade's RTL and gate-level netlists; both final netlists proved equal to the grade's RTL | sign-off `bench`, `gatesim`, `equiv`; `make grade-equiv-final` |
+| Clock gating as in release 1.2 | 265 gates in the partition, 104 at the top; the gating check passes | `make grade-gating-check` |
+| 640 spare gates on the 25 um grid | 360 in 36 clusters, 280 in 28 | the ECO stage's log |
+| Clamp run of at least 20,000 cycles with VDD_SC unknown, lanes 1 to 3 restarting clean | 25,482 cycles, no unknown clamp output, then a clean restart | `make netsim` |
+| March BIST on all 24 macros with the planted fault | passes, and sets exactly the planted fault's bit | `make netsim` |
+| Scan shift through every chain, chains inside one domain | 18 chains, 14,479 flip-flops; the floorplan and scan check passes | `make scan-sim`, `make grade-layout-check` |
+| Hand-off views read back with the clamp check | 23 of 23 views; clamp check passes | `make grade-handoff-check grade-clamp-check` |
+| Drop-in: ports, pins, pin order, outline and M8/M9 of release 1.3's final top | frozen table of `rxcfg-1200` against release 1.3's final DEF: 6 of 6 items pass | sign-off `frozen` |
+| Register port's refusal window derived for 833 ps | 12 cycles; the bench with the link delayed by one core period refuses the review's write on the grade and performs it on release 1.3's window at 833 ps | `make grade-bridge-window grade-bridge-window-release` |
+| Mutants: 26 of 30 and 14 of 20 at each level | 28/30 and 19/20 partition, 26/30 and 19/20 top | sign-off `mutants` |
+
+The memories have typical timing views only, so figures that rest on them
+(power, drop, paths through a memory) are estimates.
+
+### Release 1.3
+
+Release 1.3's figures come from run `make-signoff-5` and are repeated to the
+last digit by `make-signoff-7` (record Make signoff, runs 5 and 7).
 
 | target of release 1.3 | measured | run |
 |---|---|---|
@@ -66,6 +85,8 @@ files the clean build rebuilt byte for byte.
 | Nets rerouted at most 150 (partition) and 100 (top) | 57 and 91 | sign-off goals |
 | Power goals of release 1.2, 33.5 and 48.0 mW | 30.455 and 44.407 mW | sign-off `power` |
 | Every target of release 1.2 | setup +35.8 / +32.6 ps, hold +16.5 / +17.5 ps; flat timing +12.4 ps setup, +17.2 ps hold; register skew 17/20 ps top, 16/14 ps partition; SLVT 5.9% and 3.2%; drop VDD_AO 0.88%, VDD_SC 0.73% + 0.12%; clamp run 25,482 cycles clean; BIST with the planted fault; 18 scan chains; 23 hand-off views and the clamp check | sign-off; `make netsim`, `scan-sim`, `flat-timing`, `targets-check`, `eco2-handoff-check eco2-clamp-check` |
+
+### Release 1.2 and earlier
 
 Release 1.2's figures come from run `make-signoff-4`, `make signoff` on a fresh clone of
 commit `7ca0960`, which built release 1.1's layouts of both levels, held their
@@ -102,9 +123,61 @@ the gates (`make lp-layout-check`), the scan shift simulation delivers all 18
 chains with the gates in the tree, and both final netlists are proved equal to
 the patched RTL with the gates read as enables.
 
+
 ## What is closed and what is open
 
+The 1.2 GHz grade, closed:
+
+- The grade at both levels in the working build: SIGNOFF PASS on `rxcfg_sc-1200` and `rxcfg-1200` with both power goals met, and every project check on the grade's netlists passing. The clean `make signoff` (run `make-signoff-8`) is open until its record is in.
+- Release 1.3's two GDS files hashed from a clean build of its commit before
+  any work on the grade (`runs/make_signoff_7.gds.sha256`, run
+  `make-signoff-7`, whose figures repeat `make-signoff-5`'s), and held to those
+  hashes by every `make signoff`.
+- The trial of release 1.3's RTL at 833 ps without SLVT, with every failing
+  path family's start, end, depth and slack (record `grade-trial-1`), and the
+  RTL change at the causes. The steps that now take a cycle more (the
+  transport-block pipeline's `TRIPLE` and `INDEX`, one more divider step, a
+  held carry of the rate matcher's product) sit inside the commit budget, and
+  no cycle count at the ports changes (the specification, the 1.2 GHz grade).
+- The refusal window derived again for 833 ps (12 cycles), the crossing bound
+  of one grade period, and the interface's reset-table times for the grade
+  (refusal below 4.1 ns, access from 6.7 ns), with the refusal-window bench
+  failing on release 1.3's window and passing on the grade's.
+- The review of the grade (G1 to G5 and N1 to N4 in the design review), with
+  what covers each item.
+- The routed clock trees within 20 ps at both levels (records `grade-layout-1`
+  and `grade-layout-2`): the top's registers spread over 18 ps at the slow
+  corner and 19 ps at the fast one, where release 1.3's frozen tree stands at
+  19.5 ps, and the partition's over 14 ps at both. The tree builder's copies
+  of the clock gates give 543 gates in the partition for 265 synthesized and
+  222 at the top for 105 (release 1.2 had 443 for 247 in the partition); their
+  cost is in the measured power.
+- CI on the grade: 18 of 18 steps in 2,056 s on a fresh clone of `e5b93f3`
+  (run `ci-5`), every step's time on record.
+
+The 1.2 GHz grade, open:
+
+- CI took 2,056 s, four minutes over the aim of 30 minutes, beside a sign-off
+  run on the same machine; the longest step is the top's mutant draw
+  (record CI 5).
+- `grant_ready`'s port reset comes from a synchronizer of the ingress's own,
+  which can resolve a cycle after the core's. No transfer is lost, but with no
+  cycle to spare, and no test covers the skew (design review, N3).
+- The draws leave survivors that no port can show, each with its reason in the
+  test plan (mutants of the 1.2 GHz grade); no check was added for the grade.
+  The top's draw caught 26 of 30, exactly the bar: its four survivors are
+  release 1.3's known ones, and which mutants a draw picks depends on the
+  build's path, so another build can fall below it.
+- Release 1.3's refusal window covers a core request synchronizer that takes
+  one cycle longer only while the link stays below 0.116 ns (interface
+  specification, resets during an access). The grade's covers it at the
+  link's full bound; release 1.3 is not changed.
+- The partition's synthesis estimate stays 51 ps short on its response OR
+  into the register ports, which placement closes; the synthesis estimate is
+  no target.
+
 Release 1.3, closed:
+
 
 - ECO 2 on release 1.2's routed databases in metal only at both levels, from
   a clean checkout (`make-signoff-5`, again in `make-signoff-6`): release 1.2's two GDS files rebuilt
@@ -222,13 +295,17 @@ them.
 | `make gating-check`, `make supply-check`, `make power-baseline power-lp` | release 1.2's gates against synchronous resets and resets in their enables; its supply sources against release 1.1's; the power split of release 1.1's and 1.2's sign-off runs |
 | `make eco2-src eco2-vectors`, `make eco2-synth eco2` | release 1.3: ECO 2's patched sources and every vector set, the patched RTL's synthesis, and ECO 2 on both levels in `build/eco2/` (see `tools/README.rst`) |
 | `make eco2-equiv-final`, `make eco2-tap-slack`, `make eco2-wiring-bad eco2-map-bad` | release 1.3's netlists against the patched RTL; slack through the tapped nets; bad inputs of the ECO's own checks |
-| `make signoff` | release 1.3: release 1.1's layouts held to `make-signoff-3`'s GDS, release 1.2's to `make-signoff-4`'s, ECO 2 on both levels, sign-off of its configurations, then equivalence, gating, scan, netlist, flat timing, targets and hand-off checks on its netlists, with a summary in `build/signoff_summary.txt`; it passes only on SIGNOFF PASS at both levels |
+| `make grade-src`, `make grade-synth`, `make grade-sc`, `make grade-top` | the 1.2 GHz grade: its patched sources in `build/grade/src/`, synthesis with clock gating, the partition to GDS and views, the top to GDS, in `build/grade/` (see `tools/README.rst`) |
+| `make grade-X` | any rule on the grade's files, such as `make grade-equiv-final`, `make grade-layout-check`, `make grade-handoff grade-handoff-check grade-clamp-check` |
+| `make grade-bridge-window grade-bridge-window-release`, `make grade-supply-check grade-gating-check` | the register port's refusal window on the grade's RTL and, as the bad input, on release 1.3's at 833 ps; the grade's supply sources against release 1.3's and its gates against resets |
+| `make signoff` | the 1.2 GHz grade: release 1.1's layouts held to `make-signoff-3`'s GDS, release 1.2's to `make-signoff-4`'s, release 1.3's to `make-signoff-7`'s, then the grade at both levels, sign-off of `rxcfg_sc-1200` and `rxcfg-1200`, and the refusal-window, equivalence, floorplan, supply, gating, scan, netlist, flat timing, targets and hand-off checks on its netlists, with a summary in `build/signoff_summary.txt`; it passes only on SIGNOFF PASS at both levels |
+| `make signoff-1.3` | release 1.3's own sign-off as before (`build/signoff_1.3_summary.txt`) |
 | `make signoff-1.2` | release 1.2's own sign-off as before (`build/signoff_1.2_summary.txt`) |
 | `make signoff-1.1` | release 1.1's own sign-off as before (`build/signoff_1.1_summary.txt`) |
 | `make signoff-base` | release 1.0's own configurations and checks on the released layouts (`build/signoff_base_summary.txt`) |
 | `make worst-paths`, `make image-merged` | the worst-path tables of the run records; the merged picture (release 1.2's with `MERGED_GDS=build/lp/rxcfg/final/rxcfg.gds MERGED_IMAGE=doc/images/rxcfg_lp_merged.png`) |
 | `make handoff`, `make handoff-check`, `make clamp-check` | views of both levels for chip integration in `build/handoff/`, each read back; the power intent held to the final top netlist |
-| `signoff run signoff/rxcfg_sc_lp.toml`, then `signoff/rxcfg_lp.toml` | sign-off of release 1.2, the partition first (`rxcfg_sc_eco1.toml` and `rxcfg_eco1.toml` for release 1.1, `rxcfg_sc.toml` and `rxcfg.toml` for release 1.0) |
+| `signoff run signoff/rxcfg_sc_1200.toml`, then `signoff/rxcfg_1200.toml` | sign-off of the grade, the partition first (`rxcfg_sc_eco2.toml` and `rxcfg_eco2.toml` for release 1.3, `rxcfg_sc_lp.toml` and `rxcfg_lp.toml` for release 1.2 (`rxcfg_sc_eco1.toml` and `rxcfg_eco1.toml` for release 1.1, `rxcfg_sc.toml` and `rxcfg.toml` for release 1.0) |
 | `bash .ci/run` | what CI runs on every change |
 
 Outputs go to `build/`, which may be a link to a scratch disk and may outlive
@@ -243,12 +320,12 @@ still redoes its stages once.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels as released (locked), one module a file |
-| `eco/` | ECO 1: patches of the RTL, model and testbench, the registers it touches, the patched design descriptions (release 1.2 builds from the same patched sources); `eco/eco2/`: ECO 2's patches and design descriptions |
+| `eco/` | ECO 1: patches of the RTL, model and testbench, the registers it touches, the patched design descriptions (release 1.2 builds from the same patched sources); `eco/eco2/`: ECO 2's patches and design descriptions; `eco/grade/`: the 1.2 GHz grade's RTL patch and design descriptions at 0.833 ns |
 | `tb/` | the top-level testbench, its test plan and the macro models |
 | `model/` | the reference model, its tests and the vector generator |
-| `tests/` | vectors, figures typed in from the standards, netlist benches |
-| `constraints/` | SDC of every mode at both levels |
-| `flow/` | the layout scripts, shared stages and one folder a level; `flow/lp/` holds release 1.2's own stages and steps, `flow/eco2/` release 1.3's spare maps and ECO steps |
+| `tests/` | vectors, figures typed in from the standards, netlist benches, the register port's refusal-window bench (`tests/bridge/`) |
+| `constraints/` | SDC of every mode at both levels; `constraints/grade/` the grade's mode files at 833 ps |
+| `flow/` | the layout scripts, shared stages and one folder a level; `flow/lp/` holds release 1.2's own stages and steps, `flow/eco2/` release 1.3's spare maps and ECO steps, `flow/grade/` the grade's own stages and ungated registers |
 | `upf/` | power intent |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, microarchitecture, floorplan, integration notes, design review |
