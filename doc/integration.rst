@@ -39,9 +39,12 @@ What changes for the chip:
   (interface specification, resets during an access).
 - The scan chains keep their ports, clocks and domains, and their lengths
   follow from the grade's flip-flop counts (see Test).
-- The power. The goals at 1.2 GHz are 35.5 mW for the partition and 51.1 mW
-  for the block (specification, the 1.2 GHz grade). Figures: see the README's
-  table of the grade.
+- The power on the workload at 1.2 GHz: 32.35 mW for the partition and
+  47.57 mW for the block, against goals of 35.5 and 51.1 mW (specification,
+  the 1.2 GHz grade; runs ``signoff-grade-sc-1`` and ``signoff-grade-top-1``).
+  The drops at the workload are VDD_AO 1.02%, VDD_SC 0.78% at the top and
+  0.18% in the partition, VSS 0.84% and 0.20%. These rest on the memories'
+  typical views and are estimates, as for release 1.3.
 
 Release 1.3 is still built and signed off by ``make signoff-1.3``, and
 ``make signoff`` builds and signs off the grade.
