@@ -108,4 +108,6 @@ ci-5                         both      CI, 18 of 18,    n/a       n/a       n/a 
                                        1.2 GHz grade
 signoff-grade-sc-1           rxcfg_sc  sign-off, PASS   +0.028    0         +0.014    0          0        7,160        ``signoff_grade.rst``
 signoff-grade-top-1          rxcfg     sign-off, PASS   +0.038    0         +0.017    0          0        n/a          ``signoff_grade.rst``
+make-signoff-8               both      make signoff,    +0.028    0         +0.014    0          0        n/a          ``make_signoff.rst``
+                                       grade, PASS
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

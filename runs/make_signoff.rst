@@ -351,3 +351,52 @@ caught 26, since the draw depends on the build's path (testbench notes,
 release 1.3 mutants); the partition's caught 27 of 30 as before. This run's
 build became the working build of the grade, so release 1.3's final DEF files
 there are this run's.
+
+Run 8: the 1.2 GHz grade from a clean checkout
+----------------------------------------------
+
+Run ``make-signoff-8`` was ``make signoff`` on a fresh clone of commit
+``52a295c``, with an empty build folder and an empty home. While it built the
+earlier releases, the top's sign-off row was committed in the working build
+(run ``signoff-grade-top-1``), and the clone was fast-forwarded to ``d42afad``
+before its sign-off steps began. That commit adds only the rows of
+``runs/signoff.csv``, which no stage reads and which the sign-off runs' own
+``record`` checks compare against. Every step passed in 5,114 s::
+
+  PASS layout (263 s)
+  PASS eco_layout (99 s)
+  PASS release_1.1_gds (0 s)
+  PASS lp_layout (236 s)
+  PASS release_1.2_gds (0 s)
+  PASS eco2_layout (210 s)
+  PASS release_1.3_gds (0 s)
+      build/eco2/rxcfg_sc/final/rxcfg_sc.gds: OK
+      build/eco2/rxcfg/final/rxcfg.gds: OK
+  PASS grade_layout (296 s)
+      rxcfg_sc: slow setup WNS ns 0.023, fast hold WNS ns 0.015, share SL 0.090
+      rxcfg: slow setup WNS ns 0.031, fast hold WNS ns 0.017, share SL 0.033
+  PASS signoff_rxcfg_sc_1200 (1866 s)
+      SIGNOFF PASS rxcfg_sc-1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  PASS signoff_rxcfg_1200 (1901 s)
+      SIGNOFF PASS rxcfg-1200: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  PASS grade_equivalence, layout_check, supply_check, gating_check, refusal_window, scan_sim
+  PASS netsim
+      clamp_x: PASS after 25482 core cycles
+      bist: PASS after 2977 core cycles (and with the planted fault)
+  PASS flat_timing (55 s)
+      func  slow  setup  26.9 ps (0 failing)  hold 35.5 ps;  fast  setup 209.7 ps  hold 15.1 ps
+  PASS targets (0 s)
+      check_targets: PASS, 8 of 8 met
+  PASS handoff (74 s)
+      handoff check: 23 of 23 views pass
+      clamp check: PASS
+  make signoff: PASS, every step passed
+
+Release 1.1's four GDS files, release 1.2's two and release 1.3's two matched
+their hashes. The grade's final DEF and GDS of both levels equal those of the
+working build, on which runs ``signoff-grade-sc-1`` and ``signoff-grade-top-1``
+were made, byte for byte, and the sign-off figures equal that record's to the
+last digit: power 32.349 and 47.565 mW, setup +28.4 and +37.6 ps, hold +14.4
+and +17.4 ps, and the same mutant draws (28 of 30 and 26 of 30). ``record``
+passed at both levels. ``lock`` is not applicable in a clone with no locked
+files beside it; ``signoff lock`` passes in the working build.

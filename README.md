@@ -23,7 +23,7 @@ transport-block pipeline, the rate matcher, the dividers, the streamer's
 symbol end, the register address and `grant_ready`'s port reset, and raises
 the register port's refusal window to 12 core cycles. No cycle count at the
 ports changes. Both levels are laid out anew, with the floorplan of release
-1.3 and a new placement, tree and routing. Both levels are signed off in the working build: SIGNOFF PASS on `rxcfg_sc-1200` and `rxcfg-1200` (runs `signoff-grade-sc-1` and `signoff-grade-top-1`). A clean `make signoff` of the grade (run `make-signoff-8`) had not finished when this was written.
+1.3 and a new placement, tree and routing. Both levels are signed off: run `make-signoff-8`, `make signoff` on a fresh clone with an empty build folder, passed every step in 85 minutes, with SIGNOFF PASS on `rxcfg_sc-1200` and SIGNOFF PASS on `rxcfg-1200`. The figures below are that run's, and its final files equal the working build's byte for byte.
 
 **Release 1.3** is release 1.2 with a metal-only ECO (ECO 2): bit 58 of the
 LDPC decoder bus's code-block word marks a grant's first code block, and a
@@ -44,7 +44,7 @@ byte for byte, before it lays out the grade.
 
 ### The 1.2 GHz grade
 
-The grade's figures come from runs `signoff-grade-sc-1` and `signoff-grade-top-1`, `signoff run --record` in the working build on the layouts of run `grade-layout-10` at commit `fd65512` and later (record Sign-off of the 1.2 GHz grade), and from the project's checks on the same layouts.
+The grade's figures come from run `make-signoff-8`, `make signoff` on a fresh clone of commit `52a295c` (fast-forwarded to `d42afad` before its sign-off steps, which adds only the record rows of `runs/signoff.csv`), with an empty build folder and an empty home (record Make signoff, run 8). They equal those of runs `signoff-grade-sc-1` and `signoff-grade-top-1` in the working build (record Sign-off of the 1.2 GHz grade).
 
 | target of the grade | measured | run |
 |---|---|---|
@@ -128,7 +128,7 @@ the patched RTL with the gates read as enables.
 
 The 1.2 GHz grade, closed:
 
-- The grade at both levels in the working build: SIGNOFF PASS on `rxcfg_sc-1200` and `rxcfg-1200` with both power goals met, and every project check on the grade's netlists passing. The clean `make signoff` (run `make-signoff-8`) is open until its record is in.
+- The grade at both levels from a clean checkout (`make-signoff-8`): release 1.1's, 1.2's and 1.3's GDS rebuilt byte-identical to their hashes, the grade laid out at both levels, SIGNOFF PASS on `rxcfg_sc-1200` and `rxcfg-1200` with both power goals met, and every project check on the grade's netlists passing: the refusal window, equivalence, the floorplan and scan, supply and gating checks, the scan shift, reset, clamp and BIST simulations, flat timing, targets 8 of 8, and 23 hand-off views with the clamp check.
 - Release 1.3's two GDS files hashed from a clean build of its commit before
   any work on the grade (`runs/make_signoff_7.gds.sha256`, run
   `make-signoff-7`, whose figures repeat `make-signoff-5`'s), and held to those
