@@ -44,7 +44,7 @@ byte for byte, before it lays out the grade.
 
 ### The 1.2 GHz grade
 
-The grade's figures come from run `make-signoff-8`, `make signoff` on a fresh clone of commit `52a295c` (fast-forwarded to `d42afad` before its sign-off steps, which adds only the record rows of `runs/signoff.csv`), with an empty build folder and an empty home (record Make signoff, run 8). They equal those of runs `signoff-grade-sc-1` and `signoff-grade-top-1` in the working build (record Sign-off of the 1.2 GHz grade).
+The grade's figures come from run `make-signoff-8`, `make signoff` on a fresh clone of commit `52a295c` (fast-forwarded to `d42afad` before its sign-off steps, which adds only the record rows of `runs/signoff.csv`), with an empty build folder and an empty home (record Make signoff, run 8). They equal those of runs `signoff-grade-sc-1` and `signoff-grade-top-1` in the working build (record Sign-off of the 1.2 GHz grade). Commits after `d42afad` change only documents and records.
 
 | target of the grade | measured | run |
 |---|---|---|
