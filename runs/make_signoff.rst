@@ -400,3 +400,8 @@ last digit: power 32.349 and 47.565 mW, setup +28.4 and +37.6 ps, hold +14.4
 and +17.4 ps, and the same mutant draws (28 of 30 and 26 of 30). ``record``
 passed at both levels. ``lock`` is not applicable in a clone with no locked
 files beside it; ``signoff lock`` passes in the working build.
+
+The grade's two GDS files (partition and merged top) were hashed afterwards
+from this run's own files, still at hand in its clean build:
+``runs/make_signoff_8.gds.sha256``. They equal the working build's byte for
+byte. ``make signoff`` holds the grade's GDS to them from then on.

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Both levels from their sources to GDS, sign-off of each, and the project's own checks.
 # "grade" (the default) builds release 1.3 and holds its GDS to those of run
-# make-signoff-7, then lays out the 1.2 GHz grade at both levels and signs off
-# its configurations; "eco2" signs off release 1.3 (release 1.2's layouts,
+# make-signoff-7, then lays out the 1.2 GHz grade at both levels, holds its GDS
+# to those of run make-signoff-8 and signs off its configurations; "eco2" signs off release 1.3 (release 1.2's layouts,
 # held to the GDS of run make-signoff-4, and ECO 2 on them in metal only);
 # "lp" signs off release 1.2 (its
 # release 1.1 layouts held to make-signoff-3's GDS); "eco1" signs off release
@@ -194,6 +194,9 @@ fi
 if [ "$release" = grade ] && [ "$failed" -eq 0 ]; then
   step release_1.3_gds identity_figures sha256sum -c runs/make_signoff_7.gds.sha256
   step grade_layout grade_figures "$make" grade-src grade-synth grade
+  if [ "$failed" -eq 0 ]; then
+    step grade_gds identity_figures sha256sum -c runs/make_signoff_8.gds.sha256
+  fi
 fi
 if [ "$failed" -gt 0 ]; then
   record "make signoff: FAIL, no layout, so nothing else was run"
