@@ -25,7 +25,7 @@ leakage (mW)               0.054            0.079            n/a              0.
 drop (% of 0.7 V)          VDD_SC 0.12      VDD_SC 0.18,     VDD_AO 0.88      VDD_AO 1.02,
                                             VSS 0.20                          VDD_SC 0.78,
                                                                               VSS 0.84
-frozen items               16 of 16         n/a              16 of 16         6 of 6
+frozen items               16 of 16         4 of 4           16 of 16         6 of 6
 mutants, all / control     27/30, 19/20     28/30, 19/20     26/30, 20/20     26/30, 19/20
 bench commit, strobe       265, 8           265, 8           265, 8           265, 8
 synthesized / placed cells 33,930 / 45,088  36,811 / 48,227  n/a              18,453 / 33,936
@@ -39,7 +39,10 @@ grows with the clock on the logic share only: the memories count 19.8 and
 The frozen table of ``rxcfg-1200`` holds the top's ports, pins, pin order,
 outline and M8 and M9 against release 1.3's final DEF, so chip integration can
 drop the grade in where release 1.3 sits. The partition's table holds its
-ports, pins, pin order and outline.
+ports, pins, pin order and outline against release 1.3's final partition DEF,
+as ``signoff/rxcfg_sc_1200.toml`` configures it, and its four items passed with
+0 changes in ``signoff-grade-sc-1`` and again in ``make-signoff-8``. An
+earlier version of the table above gave "n/a" for them, which was wrong.
 
 The draws' survivors are given with their reasons in the testbench notes
 (mutants of the 1.2 GHz grade). The partition's are the streamer's descriptor
