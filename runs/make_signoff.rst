@@ -347,8 +347,9 @@ flat timing +12.4 ps setup and +17.2 ps hold, clamp run 25,482 cycles, and
 register skew 16/14 ps in the partition and 17/19 ps at the top. Release 1.1's
 four GDS files and release 1.2's two again matched ``make-signoff-3``'s and
 ``make-signoff-4``'s hashes. The top's mutant draw caught 27 of 30, where run 5
-caught 26, since the draw depends on the build's path (testbench notes,
-release 1.3 mutants); the partition's caught 27 of 30 as before. This run's
+caught 26, since its proof of the RE-map's ``busy`` mutant ended within
+sign-off's time limit and the mutant was set aside (testbench notes, release
+1.3 mutants); the partition's caught 27 of 30 as before. This run's
 build became the working build of the grade, so release 1.3's final DEF files
 there are this run's.
 

@@ -26,7 +26,7 @@ drop (% of 0.7 V)          VDD_SC 0.12      VDD_SC 0.18,     VDD_AO 0.88      VD
                                             VSS 0.20                          VDD_SC 0.78,
                                                                               VSS 0.84
 frozen items               16 of 16         4 of 4           16 of 16         6 of 6
-mutants, all / control     27/30, 19/20     28/30, 19/20     26/30, 20/20     26/30, 19/20
+mutants, all / control     27/30, 19/20     28/30, 19/20     27/30, 20/20     26/30, 19/20
 bench commit, strobe       265, 8           265, 8           265, 8           265, 8
 synthesized / placed cells 33,930 / 45,088  36,811 / 48,227  n/a              18,453 / 33,936
 ========================== ================ ================ ================ ================
