@@ -235,6 +235,7 @@ include tools/lp.mk
 include tools/eco2.mk
 include tools/grade.mk
 include tools/bridge_window.mk
+include tools/reset_skew.mk
 
 # Netlist simulations that sign-off does not run: reset, clamps and BIST
 include tools/netsim.mk
