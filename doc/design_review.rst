@@ -517,18 +517,17 @@ N2   The two added steps of the transport-block     medium   The rules and the g
      commit time of 265. The two cycles also add to
      the rate matcher's own on grants whose commit
      waits for it.
-N3   ``grant_ready`` now drops from a synchronizer  minor    No transfer meets the edge that captures   run ``reset_core`` (synchronizers that
-     of its own in the ingress, while the                    reset, so the port is sound, but with no   resolve at once); the skew has no test
-     specification says that the core's second               cycle to spare. The specification's
-     reset stage drops ``grant_ready`` and                   section on the grade describes the link's
-     ``cfg_ack`` at once. If ``rst_core_n`` falls            own synchronizer; the skew stays untested
-                                                             and is listed as open.
-     inside the setup window of edge r1, the core's
-     synchronizer can take it at r1 and the
-     ingress's at r2. ``grant_ready`` then falls
-     after r3, a transfer at r3 is taken while the
-     logic still runs, and the logic reset clears
-     it at r4, where ``grant_ready`` is already
+N3   ``grant_ready`` now drops from a synchronizer  medium   The first version of the reset-skew bench  ``make grade-reset-skew`` (core resets
+     of its own in the ingress, while the                    failed here: with a core reset of two      of 24 and 2 cycles, each edge of
+     specification says that the core's second               cycles that the core's synchronizer takes  ``rst_core_n`` taken by both
+     reset stage drops ``grant_ready`` and                   a cycle late, the logic captures reset at  synchronizers together or a cycle
+     ``cfg_ack`` at once. If ``rst_core_n`` falls            s3 after the link's port reset has ended,  apart in either order, 18 cases, the
+     inside the setup window of edge r1, the core's          and a record was taken at s3.              grant link's rules checked at the
+     synchronizer can take it at r1 and the                  ``ready_reg`` now loads the port reset, so ports) and ``make
+     ingress's at r2. ``grant_ready`` then falls             ``grant_ready`` stays low one edge longer  grade-reset-skew-bad`` (four changed
+     after r3, a transfer at r3 is taken while the           only where the two resolve a cycle apart.  copies, one with the old
+     logic still runs, and the logic reset clears            The severity was raised from minor.        ``ready_reg``); step ``reset_skew`` of
+     it at r4, where ``grant_ready`` is already                                                         ``make signoff``
      low.
 N4   ``product_carry`` in the rate matcher has a    minor    ``*u_ratematch.product_carry`` is listed   ``make grade-gating-check`` (step
      synchronous reset with priority over its                in the grade's own gating exceptions,      ``gating_check`` of ``make signoff``)

@@ -251,8 +251,10 @@ module                registers added                          cycles
 ``rxcfg_ratematch``   ``block_long``                           none
 ``rxcfg_streamer``    ``symbol_end_low`` (6 bits)              none
 ``rxcfg_bank``        ``tag_next`` (4 bits a bank)             none
-``rxcfg_ingress``     ``u_sync``, two stages                   none, same edges as the core's
-                                                               synchronizer
+``rxcfg_ingress``     ``u_sync``, two stages; ``ready_reg``    none, same edges as the core's
+                      loads the port reset                     synchronizer; ``grant_ready`` low
+                                                               one edge longer only where the two
+                                                               resolve a cycle apart
 ``rxcfg_regs``        ``address`` (12 bits)                    none
 ``rxcfg_bridge_core`` none                                     refusal window 11, was 9
 ===================== ======================================== ====================================

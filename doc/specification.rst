@@ -113,8 +113,9 @@ RE-map generator compares its own totals with the closed form. A mismatch sets
 a sticky status bit and does not stop the commit.
 
 When all three units are done, the lane commits the bank with the grant's slot
-tag. With W = 16 the RE-map pass takes 252 cycles and sets the commit time of a
-full-band grant.
+tag. With W = 16 the RE-map pass takes 252 cycles and sets the commit time of
+almost every grant. Only the largest transport blocks, with about 130 code
+blocks or more (256QAM on four layers), finish their rate matching after it.
 
 Grant acceptance
 ^^^^^^^^^^^^^^^^
@@ -622,14 +623,51 @@ streamer sums a symbol's end in two stages, the low five bits in the read
 stage and the rest in the pairing stage. The global registers take the
 address a cycle before ``bus_valid``. The port reset that drops
 ``grant_ready`` comes from a synchronizer of the ingress's own, which samples
-``rst_core_n`` at the same edges as the core's.
+``rst_core_n`` at the same edges as the core's. Where an edge of
+``rst_core_n`` falls inside a setup window, the two can resolve it a cycle
+apart, so the link register is set only at the edge after the port reset
+ends. ``grant_ready`` then stays low at every edge at which the logic behind
+the link captures reset, also for a core reset of two cycles that the core's
+synchronizer takes a cycle late, and it rises at the same edge as in release
+1.3 when both resolve together.
 
-The RE-map pass still sets the commit time of a full-band grant. The
-full-band grants of the testbench's workload commit within 265 cycles in both,
-against the bound of 412. No cycle count at the ports changes. The first beat of every bus leaves
-8 cycles after the strobe, ``reg_ack`` follows ``reg_valid`` by two cycles, a
-grant reaches its lane 3 cycles after the link takes it, and the register
-port's handshake takes the same edges of both clocks.
+The counts that this specification fixes at the ports are release 1.3's.
+The first beat of every bus leaves 8 cycles after the strobe, and the LDPC bus
+keeps its idle cycle and its header words at t + 10 to t + 13. Strobes must
+still be 32 cycles apart. A grant that finds its lane with an empty queue and
+a free bank reaches the lane 3 cycles after the link takes it, and
+``grant_ready`` falls and rises at the same edges around a core reset. A lane
+answers ``reg_valid`` with ``reg_ack`` two cycles later, and the register port
+decides at the third ``clk_cfg`` edge. Only the refusal window after a core
+reset grows, as given below.
+
+Commit times are bounded, not fixed, and they move. The two added steps of the
+transport-block pipeline start the rate matcher 2 cycles later, and its
+divisions and products add 1 to 5 cycles more. A grant whose rate matching
+ends after its RE-map pass therefore commits up to 7 cycles later. The RE-map
+pass is unchanged and sets the commit time of almost every grant, and those
+grants commit at the same cycle as before. A grant dropped on its plan keeps
+the lane exactly 2 cycles longer, since the lane waits for the pipeline. A
+grant that waits in its lane's queue is taken by the lane when the grant ahead
+of it is done, so it is taken and committed later by as much as that grant
+ended later. Over a run of such grants the shifts add up, until the lane waits
+for a bank that a slot start frees or finds its queue empty. A commit that
+moves past the slot-start strobe of its slot makes the grant late, and a grant
+that meets a queue which release 1.3 would already have drained can be
+dropped. Counted in time rather than cycles, the grade still processes each
+grant sooner than release 1.3 does at 952 ps: 7 cycles of 833 ps (5.8 ns) are
+far less than the 30 ns that a pass of 252 cycles gains at the shorter
+period.
+
+At 833 ps the testbench's port traces of both RTLs are the same in every
+grant, east beat and register answer of runs ``workload``, ``basic``,
+``basic +vectors=r1``, ``tables``, ``slots``, ``settings``, ``power``,
+``reset_cfg`` and ``bist``. Inside the lanes, acceptances and commits moved by
+0 to 5 cycles in run ``basic`` and by 0 to 2 in runs ``tables`` and ``basic
++vectors=r1``; the full-band grants of ``workload`` commit within 265 cycles
+in both. The largest grants (152 code blocks on four layers) commit within 281
+cycles in release 1.3 and 286 in the grade, against the bound of 412 (record
+port-cycles-1).
 
 The clocks are those of release 1.3 apart from the core period. ``clk_core``
 runs at 833 ps with the same uncertainties, ``clk_cfg`` at 2.5 ns, and both at

@@ -220,6 +220,7 @@ elif [ "$release" = grade ]; then
   step supply_check check_figures "$make" grade-supply-check
   step gating_check check_figures "$make" grade-gating-check
   step refusal_window check_figures "$make" grade-bridge-window grade-bridge-window-release
+  step reset_skew check_figures "$make" grade-reset-skew grade-reset-skew-bad
 elif [ "$release" = lp ]; then
   step lp_equivalence equivalence_figures "$make" lp-equiv-final
   step layout_check check_figures "$make" lp-layout-check

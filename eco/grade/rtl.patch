@@ -213,7 +213,7 @@ diff -ruN a/rtl/rxcfg_ingress.sv b/rtl/rxcfg_ingress.sv
  
    input  logic grant_valid,
    input  logic [127:0] grant_data,
-@@ -61,6 +61,20 @@
+@@ -61,7 +61,23 @@
      end
    end
  
@@ -232,8 +232,20 @@ diff -ruN a/rtl/rxcfg_ingress.sv b/rtl/rxcfg_ingress.sv
 +  );
 +
    // Link register
++  // Low for one more edge after the port reset, which covers a logic reset
++  // that the core's synchronizer resolves a cycle later
    assign grant_ready = ready_reg && port_rst_n;
  
+   always_ff @(posedge clk) begin
+@@ -69,7 +87,7 @@
+       ready_reg <= 1'b0;
+       link_valid <= 1'b0;
+     end else begin
+-      ready_reg <= 1'b1;
++      ready_reg <= port_rst_n;
+       link_valid <= grant_valid && grant_ready;
+     end
+   end
 diff -ruN a/rtl/rxcfg_ratematch.sv b/rtl/rxcfg_ratematch.sv
 --- a/rtl/rxcfg_ratematch.sv
 +++ b/rtl/rxcfg_ratematch.sv
