@@ -19,7 +19,9 @@ pins, their order, the outline, the M8 and M9 grid, the bump map and the
 register map are release 1.3's, REVISION still reads 0x0103, and the
 partition's abstract has the same pins and outline. Inside, a few long paths
 are cut by registers and both levels are laid out anew (specification, the
-1.2 GHz grade). No cycle count at the ports changes.
+1.2 GHz grade). The counts that the specifications fix at the ports are
+unchanged, but commits and the lane acceptance of queued grants can come a
+few cycles later.
 
 What changes for the chip:
 
@@ -37,6 +39,24 @@ What changes for the chip:
   ``rst_core_n`` rises instead of 5.5 ns, and a core reset that falls less
   than 4.1 ns after ``cfg_req`` rises, 4 ns in release 1.3, refuses the request
   (interface specification, resets during an access).
+- Grant timing inside the block. The grant port takes every record at the
+  same edge as in release 1.3, and a grant for an idle lane reaches it 3
+  cycles later as before. A lane commits a grant up to 7 cycles later, since
+  the rate matcher starts 2 cycles later and takes up to 5 more, and a grant
+  dropped on its plan holds the lane 2 cycles longer. A grant that waits in
+  the queue leaves it as much later as the grant ahead of it finished, so the
+  shifts add up while the queue stays occupied. An upstream that sends grants
+  close to their slot must leave that margin before the slot-start strobe, or
+  the grant is counted late, and one that paces grants to a lane by release
+  1.3's exact cycles can find the queue full where release 1.3 had drained
+  it. In testbench runs ``basic``, ``tables`` and ``basic +vectors=r1`` at
+  833 ps, lane acceptances came up to 5 cycles later, with identical port
+  traces (record ``port-cycles-1``).
+- ``grant_ready`` around a core reset. Its port reset comes from a
+  synchronizer next to the link, and the link register is set only an edge
+  after that reset ends, so the link takes no record while the logic behind
+  it captures reset, also where the two synchronizers resolve an edge of
+  ``rst_core_n`` a cycle apart (``make grade-reset-skew``).
 - The scan chains keep their ports, clocks and domains, and their lengths
   follow from the grade's flip-flop counts (see Test).
 - The power on the workload at 1.2 GHz: 32.35 mW for the partition and

@@ -228,8 +228,8 @@ twelve cycles. The window must cover a request that rose just before
 delay of the link between the clock domains. That delay is bounded by one core
 period, so the window must last beyond 8.333 ns. Nine cycles at 833 ps last
 only 7.497 ns, eleven last 9.163 ns, and the twelfth covers a request
-synchronizer that takes one cycle longer. No cycle count at the ports changes
-in the grade. The port still decides at the third ``clk_cfg`` edge, and an
+synchronizer that takes one cycle longer. No cycle count of the register port
+changes in the grade. The port still decides at the third ``clk_cfg`` edge, and an
 access takes the same edges of both clocks. What changes with the window is how late after
 ``rst_core_n`` a request is first performed normally, and how long a request
 that was pending during a core reset waits for its ``cfg_error`` (twelve core

@@ -256,7 +256,7 @@ module                registers added                          cycles
                                                                one edge longer only where the two
                                                                resolve a cycle apart
 ``rxcfg_regs``        ``address`` (12 bits)                    none
-``rxcfg_bridge_core`` none                                     refusal window 11, was 9
+``rxcfg_bridge_core`` none                                     refusal window 12, was 9
 ===================== ======================================== ====================================
 
 The divider keeps its ports. A division now runs for ``NUMERATOR_WIDTH + 1``

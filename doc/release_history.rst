@@ -68,7 +68,13 @@ the bank state, the transport-block pipeline, the rate matcher, the dividers,
 the streamer's symbol end, the register address and ``grant_ready``'s port
 reset, and raises the register port's refusal window to 12 core cycles.
 
-No cycle count at the ports changes.
+Every count that the specification fixes at the ports is release 1.3's: 8
+cycles from the strobe to the first east word, 3 cycles from the link to an
+idle lane, ``reg_ack`` two cycles after ``reg_valid``, and the register port's
+third ``clk_cfg`` edge; only the refusal window after a core reset grows. A
+lane commits a grant up to 7 cycles later, within the 412-cycle bound, and
+takes a queued grant as much later as the grant ahead of it finished (record
+``port-cycles-1``).
 
 Both levels are laid out anew, with the floorplan of release 1.3 and a new
 placement, tree and routing. Both levels are signed off. Run
@@ -200,9 +206,11 @@ Closed
   path family's start, end, depth and slack (record ``grade-trial-1``), and
   the RTL change at the causes. The steps that now take a cycle more (the
   transport-block pipeline's ``TRIPLE`` and ``INDEX``, one more divider step,
-  a held carry of the rate matcher's product) sit inside the commit budget,
-  and no cycle count at the ports changes (the specification, the 1.2 GHz
-  grade).
+  a held carry of the rate matcher's product) sit inside the commit budget.
+  They move commits by up to 7 cycles and the lane acceptance of queued
+  grants with them, while every count that the specification fixes at the
+  ports stays (the specification, the 1.2 GHz grade; record
+  ``port-cycles-1``).
 - The refusal window derived again for 833 ps (12 cycles), the crossing
   bound of one grade period, and the interface's reset-table times for the
   grade (refusal below 4.1 ns, access from 6.7 ns), with the refusal-window
@@ -225,9 +233,6 @@ Open
 - CI took 2,056 s, four minutes over the aim of 30 minutes, beside a
   sign-off run on the same machine; the longest step is the top's mutant
   draw (record CI 5).
-- ``grant_ready``'s port reset comes from a synchronizer of the ingress's
-  own, which can resolve a cycle after the core's. No transfer is lost, but
-  with no cycle to spare, and no test covers the skew (design review, N3).
 - The draws leave survivors that no port can show, each with its reason in
   the test plan (mutants of the 1.2 GHz grade); no check was added for the
   grade. The top's draw caught 26 of 30, exactly the bar: its four survivors
@@ -368,6 +373,11 @@ Open
   into ``response_error`` is the top's worst in flat timing (+12.4 ps).
 - Two cells left dead at the top are tied low, their leakier level, and
   release 1.2's scan patterns must be generated again for the new gates.
+- A core reset of two cycles whose fall the core's reset synchronizer takes
+  a cycle late reaches it as a pulse of one cycle, and the grant link can
+  then take a record at the edge where the logic captures reset. A copy of
+  the reset-skew bench, not committed, showed it on release 1.3's RTL; the
+  grade is fixed (testbench notes of the reset-skew bench).
 - The top's register skew at the fast corner stays 19.5 ps against 20 ps,
   since the tree is frozen.
 

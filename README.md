@@ -12,7 +12,7 @@ rail VDD_SC, and the rest of the block stays on VDD_AO. Release 1.3 runs at
 register, laid out anew at both levels as a drop-in with the same pins,
 outline, bumps and register map.
 
-No cycle count at the ports changes.
+Every count that the specification fixes at the ports stays release 1.3's (8 cycles from strobe to the first east word, `reg_ack` two cycles after `reg_valid`, 3 cycles from the link to an idle lane). A lane commits a grant up to 7 cycles later, within the 412-cycle commit bound, and takes a queued grant as much later as the grant ahead of it finished; testbench runs at 833 ps moved lane acceptances by 0 to 5 cycles with identical port traces (record `port-cycles-1`).
 
 ![Merged layout of the 1.2 GHz grade: lane 0's column in the west, the partition's three lanes in the middle, the east strip and the south band; memories outlined](doc/images/rxcfg_1200_merged.png)
 
@@ -56,11 +56,10 @@ release 1.1 by `make-signoff-3`, release 1.0 by `make-signoff-2`). CI passes
 Open:
 
 - The grade's CI took 2,056 s beside a sign-off run, four minutes over the aim of 30 minutes.
-- `grant_ready`'s port reset has a synchronizer of its own, which can resolve a cycle after the core's. No test covers the skew (design review, N3).
 - Every draw leaves survivors that no port can show (test plan). The grade's top catches exactly 26 of 30, the bar, with release 1.3's four survivors, so an RTL or bench edit that brings one more survivor into the draw fails it. The draw depends on the RTL's text, not on the build's path: every run on record drew the same mutants with the same verdicts. Two survivors remain only because their proofs reach sign-off's processor-time limit; a faster machine can raise the count, and no proof on record can lower it (testbench notes, mutants of the 1.2 GHz grade).
 - Release 1.3's refusal window covers a slow request synchronizer only while the link stays below 0.116 ns. The grade covers the link's full bound.
 - The grade's partition is 51 ps short at synthesis into the register ports, which placement closes.
-- Release 1.3: a reset pulse shorter than the specification allows fires `a_on_outputs`. REVISION's taps cost slack (`response_error` is the top's worst in flat timing, +12.4 ps). Two dead cells are tied low, release 1.2's scan patterns must be generated again, and the frozen tree's fast-corner skew stays 19.5 ps.
+- Release 1.3: a core reset of two cycles whose fall the core's synchronizer takes a cycle late reaches it as one cycle, and the grant link can take a record at the edge where the logic captures reset (found by a copy of the reset-skew bench, not committed, on release 1.3's RTL; the grade is fixed). A reset pulse shorter than the specification allows fires `a_on_outputs`. REVISION's taps cost slack (`response_error` is the top's worst in flat timing, +12.4 ps). Two dead cells are tied low, release 1.2's scan patterns must be generated again, and the frozen tree's fast-corner skew stays 19.5 ps.
 - Release 1.2: `lte_crs_alt` written across a grant's acceptance is tested on lane 0 only, with no grants queued behind a full bank. The tree builder copies gates below 8 flip-flops. Sign-off counts port budgets about 34 ps off the mean clock arrival at the slow corner, and flat timing clocks the partition 20 ps ahead of the top's balance report (record `flat-timing-1`).
 
 ## Building and signing off
