@@ -256,3 +256,107 @@ first step and ends last, as in ``ci-4``; the whole layout chain with its
 checks ended before 1,200 s. The sign-off run beside it took cores from both
 function runs, so a run on a machine of its own should be shorter, but that
 was not measured.
+
+CI 6: the function runs at nine cores
+-------------------------------------
+
+Each function run builds the testbench three times: plain for the bench, with
+coverage for the coverage check, and with the mutants built in for the mutant
+draw. The largest generated C++ file of each build (18.6 MB, from the
+testbench module) takes 12 to 16 minutes to compile on one core, while the
+rest of the build ends within a few minutes. The sign-off command counts four
+cores for every build (``make -j 4``) and starts a tool run only while its
+count has a core free. At ``-j 5`` two builds took the whole count, and the
+third waited until one of them had ended. In ``ci-5`` the top's mutated bench
+started to compile at 1,033 s and ended at 1,785 s, so the top's run held two
+compiles in sequence. The partition's plain bench waited in the same way
+(1,007 s to 1,746 s) and held four of the five cores in the count, which left
+one core for the partition's mutant runs during those 12 minutes.
+
+The function runs now have nine cores each, the least at which a run's three
+builds start together. In run ``ci-6`` all six builds started within 68 s of
+the start and ended between 870 s and 995 s. The top's mutant runs took 110 s
+and the partition's 73 s. The early run on each placed level now starts as
+soon as its placement is written. Each layout step runs make twice, through
+placement and then on to the GDS, with the rules and settings of one make.
+The supply check starts after the top's placement, whose grid it reads, and
+the gating check starts right after synthesis. The layout chain with all its
+checks ended at 864 s against 1,057 s in ``ci-5``.
+
+Two pieces of work are made twice or only for a later rule, and both stay.
+Both function runs build the same plain and coverage testbench (the partition
+is tested through the top's bench), but the sign-off command builds each in
+its own folder with the compiler cache off. The builds run side by side, so
+they cost cores but no time. Release 1.0's partition is laid out to its final
+database only for the abstract view that the top's floorplan reads (about
+150 s at 8 threads in ``ci-5``). A view from an earlier stage could move the
+pins and bumps that the grade takes over, and so its GDS, while the layout
+chain ends far ahead of the function runs.
+
+Run ``ci-6`` was ``bash .ci/run`` with an empty environment apart from
+``PATH``, on a fresh clone of commit ``f599d86`` with an empty build folder.
+Other work on the machine was light (load 1.6 before the start). The one
+minute load averaged 10 to 18 over the first 10 minutes, with a peak of 19.0,
+then 7 to 10 until the builds ended, and memory peaked at 15 GB of 47 GB. The
+run passed 18 of 18 steps in 1,136 s::
+
+  PASS early_place_sc (514 s)
+  PASS early_place_top (396 s)
+  PASS function_sc (1007 s)
+  PASS function_top (1131 s)
+  CI took 1136 s
+  18 passed, 0 failed
+
+=================== ======= ======= ======= =======
+step                threads threads ci-5, s ci-6, s
+                    ci-5    ci-6
+=================== ======= ======= ======= =======
+sources             1       1       6       5
+function_top        5       9       2,050   1,131
+function_sc         5       9       1,743   1,007
+model               1       1       19      13
+refusal_window      1       1       2       1
+synth               8       8       32      26
+gating              1       1       7       15
+early_synth_sc      1       1       308     217
+layout_sc           8       8       330     240
+early_place_sc      1       1       477     514
+early_synth_top     1       1       203     177
+layout_top          8       8       348     309
+early_place_top     1       1       322     396
+supply              1       1       1       1
+floorplan           1       1       5       5
+floorplan_bad_input 1       1       8       8
+equivalence         2       2       24      32
+scan                1       1       7       7
+total                               2,056   1,136
+=================== ======= ======= ======= =======
+
+The early runs on the placed levels take longer than before because they now
+run beside the builds, but each ends well ahead of the function runs. Both
+function runs gave the verdicts of ``ci-5``. Their ``mutants.csv`` lists the
+same mutants with the same verdicts at both levels (the top's 53 with 45
+caught, 3 equivalent and 5 survived, the partition's 52 with 47 caught, 2
+equivalent and 3 survived), and the survivors named in the reports are the
+same. The run that first catches a mutant differs for most of them, because
+the command tries the runs in order of their measured processor time, which
+changes from one run to the next. The grade's GDS of both levels matches the
+hashes of run ``make-signoff-8``::
+
+  build/grade/rxcfg_sc/final/rxcfg_sc.gds: OK
+  build/grade/rxcfg/final/rxcfg.gds: OK
+
+The run takes 19 minutes, 11 minutes within the aim of 30. The longest step
+is the top's function run (1,131 s). Its mutated bench ends its compile at
+908 s, the mutant runs end at 1,032 s, and the rest is the search of survivor
+111 for differences that no output uses (103 s, against 108 s in ``ci-5``).
+CI ran once on this script. The run time on a machine shared with a sign-off
+run was not measured.
+
+In the command's own count the two function runs hold 18 cores on a machine
+of 15. Each build uses about one core after its first minutes, and the load
+stayed as given above, but the first ten minutes run above the core count.
+After ``ci-6`` the step ``refusal_window`` also runs the reset-skew rules of
+the grant link (``make grade-reset-skew grade-reset-skew-bad``, about 5 s on
+two threads), and the grade's RTL gained the link register's reset fix; no
+CI run on this machine has timed that script yet.
