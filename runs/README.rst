@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of synthesis, layout, netlist simulation or drop analysis
+One row for each run of synthesis, layout, simulation or drop analysis
 that decided something. Slack is at the slow corner in ``func`` mode, in ns.
 The records beside this table give the cause and the fix of each.
 
@@ -110,4 +110,15 @@ signoff-grade-sc-1           rxcfg_sc  sign-off, PASS   +0.028    0         +0.0
 signoff-grade-top-1          rxcfg     sign-off, PASS   +0.038    0         +0.017    0          0        n/a          ``signoff_grade.rst``
 make-signoff-8               both      make signoff,    +0.028    0         +0.014    0          0        n/a          ``make_signoff.rst``
                                        grade, PASS
+ci-6                         both      CI, 18 of 18,    n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
+                                       1,136 s
+port-cycles-1                both      RTL simulation,  n/a       n/a       n/a       n/a        n/a      n/a          ``port_cycles_1.rst``
+                                       1.3 against grade
+reset-skew-1                 rxcfg     RTL simulation,  n/a       n/a       n/a       n/a        n/a      n/a          ``reset_skew_1.rst``
+                                       2 of 18 fail
+reset-skew-2                 rxcfg     RTL simulation,  n/a       n/a       n/a       n/a        n/a      n/a          ``reset_skew_1.rst``
+                                       18 of 18 pass
+grade-layout-11              rxcfg     final            +0.006    0         +0.015    0          0        n/a          ``grade_layout_3.rst``
+signoff-grade-top-2          rxcfg     sign-off, FAIL   +0.018    0         +0.014    0          0        n/a          ``grade_layout_3.rst``
+                                       (levels only)
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

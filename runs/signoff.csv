@@ -17,20 +17,20 @@ rxcfg,timed_endpoints,45477
 rxcfg,wire_length_um,243248
 rxcfg-1200,bench_commit_cycles,265
 rxcfg-1200,bench_strobe_latency_cycles,8
-rxcfg-1200,cell_area_um2,4472.76
+rxcfg-1200,cell_area_um2,4392.82
 rxcfg-1200,core_area_um2,34749.2
 rxcfg-1200,die_area_um2,35609.3
 rxcfg-1200,die_aspect_ratio,2.00162
 rxcfg-1200,excepted_endpoints,2858
 rxcfg-1200,exceptions,22
-rxcfg-1200,hold_slack_ns,0.017431
+rxcfg-1200,hold_slack_ns,0.01438
 rxcfg-1200,max_delays_ns,0.833
 rxcfg-1200,period_ns,0.833
-rxcfg-1200,power_mw,47.5653
-rxcfg-1200,setup_slack_ns,0.037623
-rxcfg-1200,synth_cells,18453
-rxcfg-1200,timed_endpoints,47029
-rxcfg-1200,wire_length_um,242688
+rxcfg-1200,power_mw,47.6213
+rxcfg-1200,setup_slack_ns,0.018114
+rxcfg-1200,synth_cells,18345
+rxcfg-1200,timed_endpoints,46973
+rxcfg-1200,wire_length_um,243867
 rxcfg-eco1,bench_commit_cycles,265
 rxcfg-eco1,bench_strobe_latency_cycles,8
 rxcfg-eco1,cell_area_um2,4419.5

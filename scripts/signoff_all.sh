@@ -2,11 +2,11 @@
 # Both levels from their sources to GDS, sign-off of each, and the project's own checks.
 # "grade" (the default) builds release 1.3 and holds its GDS to those of run
 # make-signoff-7, then lays out the 1.2 GHz grade at both levels, holds its GDS
-# to those of run make-signoff-8 and signs off its configurations; "eco2" signs off release 1.3 (release 1.2's layouts,
-# held to the GDS of run make-signoff-4, and ECO 2 on them in metal only);
-# "lp" signs off release 1.2 (its
-# release 1.1 layouts held to make-signoff-3's GDS); "eco1" signs off release
-# 1.1 (ECO 1 on the released layouts); "base" signs off release 1.0's own.
+# to those of run grade-layout-11 and signs off its configurations; "eco2"
+# signs off release 1.3 (release 1.2's layouts, held to the GDS of run
+# make-signoff-4, and ECO 2 on them in metal only); "lp" signs off release 1.2
+# (its release 1.1 layouts held to make-signoff-3's GDS); "eco1" signs off
+# release 1.1 (ECO 1 on the released layouts); "base" signs off release 1.0's own.
 set -u
 # A figure that a report lacks fails its step, also inside a pipeline
 set -o pipefail
@@ -195,7 +195,7 @@ if [ "$release" = grade ] && [ "$failed" -eq 0 ]; then
   step release_1.3_gds identity_figures sha256sum -c runs/make_signoff_7.gds.sha256
   step grade_layout grade_figures "$make" grade-src grade-synth grade
   if [ "$failed" -eq 0 ]; then
-    step grade_gds identity_figures sha256sum -c runs/make_signoff_8.gds.sha256
+    step grade_gds identity_figures sha256sum -c runs/grade_layout_11.gds.sha256
   fi
 fi
 if [ "$failed" -gt 0 ]; then
