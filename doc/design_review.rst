@@ -576,3 +576,49 @@ synchronizer rule. The bridge bench runs with ideal clocks, so a later
 ``clk_cfg`` tree at the port half than ``clk_core``'s at the core half adds to
 the link, and the window's 0.83 ns to spare must also cover that difference,
 which this review did not measure.
+
+Review of the hand-off
+----------------------
+
+The hand-off of release 1.3 and its grade was read as a chip integrator or a
+new member of the team would read it: the README, the grade's records
+(grade-trial-1, signoff-grade, make-signoff-8, CI 5), the table above (G1 to
+G5, N1 to N4), the grade's configurations and patch list, and the merged
+picture, with ``signoff lock`` run; no flow was run for the reading. Its
+findings that are not only wording are these, with what covers each now.
+
+==== ============================================== ======== ========================================== ======================================
+#    finding                                        severity fix                                        covered by
+==== ============================================== ======== ========================================== ======================================
+H1   Row N3's skew between the link's and the       medium   A reset-skew bench of the grant link,      ``make grade-reset-skew`` and ``make
+     core's reset synchronizers had no test. The             which failed on two cases of two-cycle     grade-reset-skew-bad`` (step
+     bench written for it found a miss: with a               resets before the fix; ``ready_reg`` now   ``reset_skew`` of ``make signoff``,
+     core reset of two cycles whose fall the                 loads the link's port reset. The top was   step ``refusal_window`` of CI); run
+     core's synchronizer takes a cycle late, the             laid out again and both levels signed off  ``reset-skew-1``; row N3
+     link took a record at the edge where the                (``make-signoff-9``). Release 1.3 has the
+     logic captures reset.                                   same case and stays as released, listed
+                                                             as open.
+H2   The README and the specification said that     minor    The specification, README, integration     record ``port-cycles-1`` (locked bench
+     the grade changes no cycle count at the                 notes and release history say which        with a port monitor, and a lane-alone
+     ports, while a grant after a dropped one                counts the specification fixes (all        bench, 17,000 grants; neither bench is
+     leaves the queue two cycles later (row N2).             unchanged) and that commits move by up to  committed)
+                                                             7 cycles and queued grants with them,
+                                                             adding up while the queue stays busy.
+H3   The README said that the mutant draw depends   minor    The draw is the same in every run on       testbench notes (mutants of the 1.2
+     on the build's path, so another build could             record; the top's 26 against 27 comes      GHz grade, release 1.3 mutants),
+     fall below the top's 26 of 30.                          from two proofs cut off near sign-off's    from the mutant files of
+                                                             processor-time limit, which can only       ``signoff-grade``, ``make-signoff-8``,
+                                                             raise the count. On the fixed RTL the      ``ci-5``, ``make-signoff-7`` and
+                                                             ``lane0_valid`` proof ended within it, and ``make-signoff-9``
+                                                             the top caught 27 of 30.
+H4   The grade's GDS files were not hashed, so no   minor    ``runs/make_signoff_8.gds.sha256`` from    step ``grade_gds`` of ``make
+     later run was held to them.                             run ``make-signoff-8``'s own files, then   signoff``
+                                                             ``runs/grade_layout_11.gds.sha256`` for
+                                                             the fixed grade, committed before its
+                                                             clean run.
+H5   CI took 2,056 s against an aim of 30 minutes.  medium   Nine cores for each function run, the      record CI 6 (run ``ci-6``, 1,136 s)
+                                                             least at which its three bench builds
+                                                             start together, and the early runs and
+                                                             checks started as soon as their files
+                                                             are written; no check dropped.
+==== ============================================== ======== ========================================== ======================================

@@ -779,13 +779,15 @@ grade's layouts (run records Grade layout 1 and 2):
   setup and hold hold), after release 1.2's own evening at the top.
 
 On the final layouts the registers' arrivals spread over 14 ps at both corners
-in the partition and 18 and 19 ps at the top's slow and fast corners, within
-the bound of 20 ps, and the partition's registers arrive within 5 ps of the
-top's mean.
+in the partition and 18 and 14 ps at the top's slow and fast corners, within
+the bound of 20 ps, and the partition's registers arrive within 2 ps of the
+top's mean (run ``make-signoff-9``, whose top was laid out again with the
+grant link's reset fix; ``make-signoff-8`` read 18 and 19 ps at the top, 5
+ps).
 
 The 640 spare gates are placed again on the same 25 um grid by the routed
 database's stage, 360 in 36 clusters in the partition and 280 in 28 at the
-top. SLVT takes 9.0% of the partition's cells and 3.3% of the top's, against
+top. SLVT takes 9.0% of the partition's cells and 3.7% of the top's, against
 25%.
 
 .. image:: images/rxcfg_1200_merged.png

@@ -60,9 +60,9 @@ What changes for the chip:
 - The scan chains keep their ports, clocks and domains, and their lengths
   follow from the grade's flip-flop counts (see Test).
 - The power on the workload at 1.2 GHz: 32.35 mW for the partition and
-  47.57 mW for the block, against goals of 35.5 and 51.1 mW (specification,
-  the 1.2 GHz grade; runs ``signoff-grade-sc-1`` and ``signoff-grade-top-1``).
-  The drops at the workload are VDD_AO 1.02%, VDD_SC 0.78% at the top and
+  47.62 mW for the block, against goals of 35.5 and 51.1 mW (specification,
+  the 1.2 GHz grade; run ``make-signoff-9``).
+  The drops at the workload are VDD_AO 1.00%, VDD_SC 0.78% at the top and
   0.18% in the partition, VSS 0.84% and 0.20%. These rest on the memories'
   typical views and are estimates, as for release 1.3.
 

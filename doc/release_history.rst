@@ -21,8 +21,8 @@ estimate.
    * - 1.2 GHz grade
      - release 1.3 at 833 ps, both levels laid out anew
      - 833 ps
-     - ``make-signoff-8`` of ``52a295c``, fast-forwarded to ``d42afad``
-     - ``runs/make_signoff_8.gds.sha256`` (commit ``f599d86``),
+     - ``make-signoff-9`` of ``e7c27b7``
+     - ``runs/grade_layout_11.gds.sha256`` (commit ``e7c27b7``),
        ``make signoff``
    * - 1.3
      - ECO 2, metal only, on release 1.2
@@ -66,7 +66,8 @@ pin order, outline, M8 and M9 grid, bumps and register map (REVISION reads
 ``eco/grade/rtl.patch``, that cuts the long paths of the strobe's slot into
 the bank state, the transport-block pipeline, the rate matcher, the dividers,
 the streamer's symbol end, the register address and ``grant_ready``'s port
-reset, and raises the register port's refusal window to 12 core cycles.
+reset, raises the register port's refusal window to 12 core cycles, and sets
+the grant link's register only an edge after the link's port reset ends.
 
 Every count that the specification fixes at the ports is release 1.3's: 8
 cycles from the strobe to the first east word, 3 cycles from the link to an
@@ -78,22 +79,23 @@ takes a queued grant as much later as the grant ahead of it finished (record
 
 Both levels are laid out anew, with the floorplan of release 1.3 and a new
 placement, tree and routing. Both levels are signed off. Run
-``make-signoff-8``, ``make signoff`` on a fresh clone with an empty build
-folder, passed every step in 85 minutes, with SIGNOFF PASS on
-``rxcfg_sc-1200`` and SIGNOFF PASS on ``rxcfg-1200``.
+``make-signoff-9``, ``make signoff`` on a fresh clone with an empty build
+folder and an empty home, passed every step, with SIGNOFF PASS on
+``rxcfg_sc-1200`` and SIGNOFF PASS on ``rxcfg-1200``. The grade was first
+signed off by run ``make-signoff-8`` (commit ``52a295c``, fast-forwarded to
+``d42afad``); the grant link's reset fix that followed changed the top's
+layout, and the partition's GDS stayed byte for byte the same.
 
 Targets and results
 ^^^^^^^^^^^^^^^^^^^
 
-The grade's figures come from run ``make-signoff-8``, ``make signoff`` on a
-fresh clone of commit ``52a295c`` (fast-forwarded to ``d42afad`` before its
-sign-off steps, which adds only the record rows of ``runs/signoff.csv``),
-with an empty build folder and an empty home (record Make signoff, run 8).
-They equal those of runs ``signoff-grade-sc-1`` and ``signoff-grade-top-1``
-in the working build (record Sign-off of the 1.2 GHz grade), and the run's
-final files equal the working build's byte for byte. Of the commits after
-``d42afad``, ``f599d86`` adds the check of the grade's GDS against this
-run's hashes, and the rest change only documents and records.
+The grade's figures come from run ``make-signoff-9``, ``make signoff`` on a
+fresh clone of commit ``e7c27b7`` with an empty build folder and an empty
+home (record Make signoff, run 9). Its GDS files equal those of run
+``grade-layout-11`` in the working build byte for byte, and its top's
+sign-off figures equal those of ``signoff-grade-top-2`` there (record of run
+grade-layout-11). Commits after ``e7c27b7`` change only documents and
+records.
 
 .. list-table::
    :header-rows: 1
@@ -104,14 +106,14 @@ run's hashes, and the rest change only documents and records.
      - run
    * - ``clk_core`` at 833 ps at SS, 0.63 V, 100 C, all four modes, both
        levels
-     - setup +28.4 ps partition, +37.6 ps top; every mode and corner met,
+     - setup +28.4 ps partition, +18.1 ps top; every mode and corner met,
        the gates' enables among them
      - sign-off ``slack`` of ``rxcfg_sc-1200``, ``rxcfg-1200``
    * - Hold at FF with 8 ps uncertainty
-     - +14.4 ps partition, +17.4 ps top
+     - +14.4 ps partition, +14.4 ps top
      - sign-off ``slack``
    * - Flat timing across the hierarchy
-     - +26.9 ps setup, +15.1 ps hold, 0 failing in every mode
+     - +6.0 ps setup, +15.1 ps hold, 0 failing in every mode
      - ``make flat-timing`` with the grade's constraints
    * - Port budgets 380 / 430 / 475 ps and 1.25 ns from the mean clock
        arrival; the partition's derived again
@@ -126,20 +128,20 @@ run's hashes, and the rest change only documents and records.
      - testbench ``workload`` (``bench_commit_cycles``)
    * - Power on the workload at 1.2 GHz at most 35.5 mW (partition) and
        51.1 mW (block)
-     - 32.349 mW and 47.565 mW
+     - 32.349 mW and 47.621 mW
      - sign-off ``power`` goals
    * - SLVT at most 25% of cells at each level
-     - 9.0% partition, 3.3% top
+     - 9.0% partition, 3.7% top
      - ``make signoff``, targets step
    * - Static IR drop per rail within 1.9% (top) and 0.5% (partition) at the
        workload's peak, which sums to 3% at 1.25 times the workload
-     - at the workload VDD_AO 1.02% (top), VDD_SC 0.78% top + 0.18%
-       partition, VSS 0.84% + 0.20%; at 1.25 times: 1.27%, 1.20%, 1.30%
+     - at the workload VDD_AO 1.00% (top), VDD_SC 0.78% top + 0.18%
+       partition, VSS 0.84% + 0.20%; at 1.25 times: 1.25%, 1.20%, 1.30%
        against 3%
      - sign-off ``ir``, both levels
    * - Register skew within 20 ps
-     - 14 / 14 ps partition, 18 / 19 ps top (slow / fast); the partition's
-       registers within 5 ps of the top's mean
+     - 14 / 14 ps partition, 18 / 14 ps top (slow / fast); the partition's
+       registers within 2 ps of the top's mean
      - targets step
    * - Signals on M1 to M7
      - signals on M2 to M7
@@ -179,14 +181,21 @@ run's hashes, and the rest change only documents and records.
        the review's write on the grade and performs it on release 1.3's
        window at 833 ps
      - ``make grade-bridge-window grade-bridge-window-release``
+   * - A core reset alone in mid-traffic on the grant link: no record taken
+       while the logic is in reset, nothing of a cut grant on the east
+       buses, the record offered at the reset's end taken and counted
+     - 18 of 18 cases (resets of 24 and 2 cycles, the core's and the link's
+       synchronizers together or a cycle apart in either order); four
+       changed copies fail
+     - ``make grade-reset-skew grade-reset-skew-bad``
    * - Mutants: 26 of 30 and 14 of 20 at each level
-     - 28/30 and 19/20 partition, 26/30 and 19/20 top
+     - 28/30 and 19/20 partition, 27/30 and 19/20 top
      - sign-off ``mutants``
 
 Closed
 ^^^^^^
 
-- The grade at both levels from a clean checkout (``make-signoff-8``):
+- The grade at both levels from a clean checkout (``make-signoff-9``):
   release 1.1's, 1.2's and 1.3's GDS rebuilt byte-identical to their hashes,
   the grade laid out at both levels, SIGNOFF PASS on ``rxcfg_sc-1200`` and
   ``rxcfg-1200`` with both power goals met, and every project check on the
@@ -196,8 +205,14 @@ Closed
   clamp check.
 - The grade's two GDS files (partition and merged top) hashed from
   ``make-signoff-8``'s own files (``runs/make_signoff_8.gds.sha256``, commit
-  ``f599d86``), and held to those hashes by ``make signoff`` from that commit
-  on.
+  ``f599d86``), and, after the grant link's reset fix, from the working
+  build's run ``grade-layout-11`` (``runs/grade_layout_11.gds.sha256``,
+  commit ``e7c27b7``), to which ``make-signoff-9`` rebuilt them byte for
+  byte and which ``make signoff`` holds the grade to.
+- The grant link across a core reset with its two reset synchronizers a
+  cycle apart (design review, N3 and H1): the reset-skew bench failed on two
+  two-cycle cases (run ``reset-skew-1``), the link register now loads the
+  link's port reset, and the bench passes 18 of 18.
 - Release 1.3's two GDS files hashed from a clean build of its commit before
   any work on the grade (``runs/make_signoff_7.gds.sha256``, run
   ``make-signoff-7``, whose figures repeat ``make-signoff-5``'s), and held to
@@ -218,31 +233,33 @@ Closed
 - The review of the grade (G1 to G5 and N1 to N4 in the design review), with
   what covers each item.
 - The routed clock trees within 20 ps at both levels (records
-  ``grade-layout-1`` and ``grade-layout-2``): the top's registers spread over
-  18 ps at the slow corner and 19 ps at the fast one, where release 1.3's
-  frozen tree stands at 19.5 ps, and the partition's over 14 ps at both. The
-  tree builder's copies of the clock gates give 543 gates in the partition
-  for 265 synthesized and 222 at the top for 105 (release 1.2 had 443 for
-  247 in the partition); their cost is in the measured power.
-- CI on the grade: 18 of 18 steps in 2,056 s on a fresh clone of
-  ``e5b93f3`` (run ``ci-5``), every step's time on record.
+  ``grade-layout-1``, ``grade-layout-2`` and ``grade-layout-3``): the top's
+  registers spread over 18 ps at the slow corner and 14 ps at the fast one,
+  where release 1.3's frozen tree stands at 19.5 ps, and the partition's over
+  14 ps at both. The tree builder's copies of the clock gates give 543 gates
+  in the partition for 265 synthesized and 208 at the top for 105 (release
+  1.2 had 443 for 247 in the partition); their cost is in the measured power.
+- CI on the grade within its aim: 18 of 18 steps in 1,136 s on a fresh clone
+  of ``f599d86`` (run ``ci-6``), against 2,056 s in ``ci-5``, with the
+  function runs at nine cores each (record CI 6).
 
 Open
 ^^^^
 
-- CI took 2,056 s, four minutes over the aim of 30 minutes, beside a
-  sign-off run on the same machine; the longest step is the top's mutant
-  draw (record CI 5).
 - The draws leave survivors that no port can show, each with its reason in
   the test plan (mutants of the 1.2 GHz grade); no check was added for the
-  grade. The top's draw caught 26 of 30, exactly the bar: its four survivors
-  are release 1.3's known ones. The draw depends on the RTL's text, not on
-  the build's path: the working build, ``make-signoff-8`` and ``ci-5`` drew
-  the same mutants with the same verdicts. Two survivors, the strobe input's
-  reset of ``lane0_valid`` and the RE-map's ``busy``, remain only because
-  their proofs reach sign-off's limit on processor time; a faster machine can
-  raise the count, and no proof on record can lower it (testbench notes,
-  mutants of the 1.2 GHz grade).
+  grade. The top's draw caught 27 of 30 in ``make-signoff-9`` and 26, exactly
+  the bar, in every run before the grant link's reset fix: the proof that no
+  output sees the strobe input's reset of ``lane0_valid`` ends near
+  sign-off's limit on processor time, and it ended within it on the fixed
+  RTL. The RE-map's ``busy`` is such a proof too. The draw depends on the
+  RTL's text, not on the build's path: the working build, ``make-signoff-8``
+  and ``ci-5`` drew the same mutants with the same verdicts, and no proof on
+  record can lower the count (testbench notes, mutants of the 1.2 GHz grade).
+- Flat timing reads the worst setup at +6.0 ps, against +18.1 ps in the
+  top's own sign-off; the flow's own final report also reads +6 ps, on a
+  clock gate's enable in lane 0's rate matcher. Which path flat timing reads
+  and why the two differ was not traced.
 - Release 1.3's refusal window covers a core request synchronizer that takes
   one cycle longer only while the link stays below 0.116 ns (interface
   specification, resets during an access). The grade's covers it at the
@@ -257,8 +274,9 @@ Rebuilding and signing off
 ``make signoff`` builds release 1.1's layouts and holds their four GDS files
 to ``make-signoff-3``'s, release 1.2's two to ``make-signoff-4``'s and
 release 1.3's two to ``make-signoff-7``'s, byte for byte, before it lays out
-the grade. It then holds the grade's two GDS files to ``make-signoff-8``'s,
+the grade. It then holds the grade's two GDS files to ``grade-layout-11``'s,
 signs off ``rxcfg_sc-1200`` and ``rxcfg-1200`` and runs the refusal-window,
+reset-skew,
 equivalence, floorplan, supply, gating, scan, netlist, flat timing, targets
 and hand-off checks on the grade's netlists, with a summary in
 ``build/signoff_summary.txt``. It passes only on SIGNOFF PASS at both

@@ -121,4 +121,6 @@ reset-skew-2                 rxcfg     RTL simulation,  n/a       n/a       n/a 
 grade-layout-11              rxcfg     final            +0.006    0         +0.015    0          0        n/a          ``grade_layout_3.rst``
 signoff-grade-top-2          rxcfg     sign-off, FAIL   +0.018    0         +0.014    0          0        n/a          ``grade_layout_3.rst``
                                        (levels only)
+make-signoff-9               both      make signoff,    +0.018    0         +0.014    0          0        n/a          ``make_signoff.rst``
+                                       grade, PASS
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

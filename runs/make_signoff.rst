@@ -406,3 +406,52 @@ The grade's two GDS files (partition and merged top) were hashed afterwards
 from this run's own files, still at hand in its clean build:
 ``runs/make_signoff_8.gds.sha256``. They equal the working build's byte for
 byte. ``make signoff`` holds the grade's GDS to them from then on.
+
+Run 9: the grade with the grant link's reset fix from a clean checkout
+----------------------------------------------------------------------
+
+Run ``make-signoff-9`` was ``make signoff`` on a fresh clone of commit
+``e7c27b7``, with an empty build folder and an empty home, on an otherwise
+idle machine. It started at 06:59:54 and its summary was written at 08:15:44
+UTC, 76 minutes. Every step passed::
+
+  PASS layout (218 s), eco_layout (80 s), lp_layout (217 s), eco2_layout (198 s)
+  PASS release_1.1_gds, release_1.2_gds, release_1.3_gds (8 files: OK)
+  PASS grade_layout (275 s)
+      rxcfg_sc: slow setup WNS ns 0.023, fast hold WNS ns 0.015, share SL 0.090
+      rxcfg: slow setup WNS ns 0.006, fast hold WNS ns 0.015, share SL 0.037
+  PASS grade_gds (0 s)
+      build/grade/rxcfg_sc/final/rxcfg_sc.gds: OK
+      build/grade/rxcfg/final/rxcfg.gds: OK
+  PASS signoff_rxcfg_sc_1200 (1762 s)
+      SIGNOFF PASS rxcfg_sc-1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  PASS signoff_rxcfg_1200 (1634 s)
+      SIGNOFF PASS rxcfg-1200: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  PASS grade_equivalence (15 s): EQUIVALENT at both levels
+  PASS layout_check, supply_check, gating_check (gates 265 and 104)
+  PASS refusal_window (1 s), reset_skew (4 s)
+  PASS scan_sim (5 s): 18 chains, 14479 flops
+  PASS netsim (52 s): reset_x, clamp_x after 25482 core cycles, bist and bist_fault
+  PASS flat_timing (41 s)
+      func  slow  setup  6.0 ps (0 failing)  hold 35.5 ps;  fast  setup 211.3 ps  hold 15.1 ps
+  PASS targets (0 s): check_targets: PASS, 8 of 8 met
+  PASS handoff (59 s): 23 of 23 views pass, clamp check PASS
+  make signoff: PASS, every step passed
+
+Release 1.1's four GDS files, release 1.2's two and release 1.3's two matched
+their hashes, and the grade's two matched those of run ``grade-layout-11``
+in the working build, so the partition is still ``make-signoff-8``'s byte for
+byte and the top is the one laid out with the fix. ``record`` passed at both
+levels against ``runs/signoff.csv``, whose top rows ``signoff-grade-top-2``
+wrote. The partition's figures repeat ``make-signoff-8``'s: power 32.349 mW,
+setup +28.4 ps, hold +14.4 ps, drops VDD_SC 0.18% and VSS 0.20%, mutants 28 of
+30 and 19 of 20. The top's repeat ``signoff-grade-top-2``'s: power 47.62 mW
+against 51.1, setup +18.1 ps, hold +14.4 ps, drops VDD_AO 1.00%, VDD_SC
+0.78%, VSS 0.84%, mutants 27 of 30 and 19 of 20. Both reset-skew rules ran
+in step ``reset_skew``: the grade passed 18 of 18 cases and each of the four
+changed copies failed with its expected line.
+
+Flat timing reads the worst setup at +6.0 ps, 20.9 ps below ``make-signoff-8``
+and 12.1 ps below the top's own sign-off. ``lock`` is not applicable in a
+clone with no locked files beside it; ``signoff lock`` passes in the working
+build.
