@@ -80,6 +80,7 @@ versions and every rule that runs them are in [Tools](tools/README.rst).
 | `make model-test`, `make vectors` | the reference model's tests; the vectors from the model |
 | `make sim RUN='+test=basic'` | one testbench run on the RTL |
 | `make grade-src grade-synth grade-sc grade-top` | the grade from its patched sources to GDS in `build/grade/` |
+| `make grade-bridge-window grade-reset-skew` | the grade's register-port refusal window and its grant link across a skewed core reset, each in a short bench; `grade-bridge-window-release` and `grade-reset-skew-bad` must see their bad inputs fail |
 | `make signoff` | release 1.1's, 1.2's and 1.3's layouts held to the GDS hashes of `make-signoff-3`, `-4` and `-7`, the grade laid out and held to `grade-layout-11`'s, sign-off of `rxcfg_sc-1200` and `rxcfg-1200`, and every project check (`build/signoff_summary.txt`) |
 | `make signoff-1.3`, `signoff-1.2`, `signoff-1.1`, `signoff-base` | each earlier release signed off again from the same sources (`build/signoff_1.3_summary.txt` and so on) |
 | `bash .ci/run` | what CI runs on every change |
