@@ -241,7 +241,8 @@ Closed
   1.2 had 443 for 247 in the partition); their cost is in the measured power.
 - CI on the grade within its aim: 18 of 18 steps in 1,136 s on a fresh clone
   of ``f599d86`` (run ``ci-6``), against 2,056 s in ``ci-5``, with the
-  function runs at nine cores each (record CI 6).
+  function runs at nine cores each (record CI 6), and 955 s on a fresh clone
+  of ``7552730`` with the reset fix and the reset-skew rules (run ``ci-7``).
 
 Open
 ^^^^

@@ -123,4 +123,6 @@ signoff-grade-top-2          rxcfg     sign-off, FAIL   +0.018    0         +0.0
                                        (levels only)
 make-signoff-9               both      make signoff,    +0.018    0         +0.014    0          0        n/a          ``make_signoff.rst``
                                        grade, PASS
+ci-7                         both      CI, 18 of 18,    n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
+                                       955 s
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

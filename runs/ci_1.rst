@@ -360,3 +360,34 @@ After ``ci-6`` the step ``refusal_window`` also runs the reset-skew rules of
 the grant link (``make grade-reset-skew grade-reset-skew-bad``, about 5 s on
 two threads), and the grade's RTL gained the link register's reset fix; no
 CI run on this machine has timed that script yet.
+
+CI 7: the final script on the grade with the reset fix
+------------------------------------------------------
+
+Run ``ci-7`` was ``bash .ci/run`` with an empty environment apart from
+``PATH``, on a fresh clone of commit ``7552730`` (the script of ``ci-6`` with
+the reset-skew rules in step ``refusal_window``, and the grade's RTL with the
+grant link's reset fix) with an empty build folder, on an otherwise idle
+machine. It passed 18 of 18 steps in 955 s::
+
+  PASS sources (5 s)          PASS layout_top (228 s)
+  PASS model (11 s)           PASS floorplan (4 s)
+  PASS refusal_window (8 s)   PASS scan (5 s)
+  PASS synth (21 s)           PASS floorplan_bad_input (6 s)
+  PASS gating (12 s)          PASS equivalence (23 s)
+  PASS early_synth_sc (164 s) PASS early_place_sc (389 s)
+  PASS layout_sc (178 s)      PASS early_place_top (303 s)
+  PASS early_synth_top (136 s) PASS function_sc (832 s)
+  PASS supply (1 s)           PASS function_top (950 s)
+  CI took 955 s
+  18 passed, 0 failed
+
+Step ``refusal_window`` ran both benches with their bad inputs: BRIDGE PASS
+(67 cases) on the grade, RESET SKEW PASS (18 cases) on the grade, and each
+changed copy failed as expected. The draws gave 27 of 30 and 19 of 20 at the
+top and 28 of 30 and 19 of 20 at the partition, as in ``make-signoff-9``, and
+the grade's GDS of both levels matched the hashes of run ``grade-layout-11``.
+The longest step is again the top's function run. The run is 181 s shorter
+than ``ci-6`` with the same thread counts; every step was shorter, which
+points at the machine rather than the script, and was not looked into
+further.

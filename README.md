@@ -56,7 +56,8 @@ release 1.1 by `make-signoff-3`, release 1.0 by `make-signoff-2`). The grade's
 grant link takes no record while the logic behind it captures reset, also
 with its two reset synchronizers a cycle apart (fixed after the reset-skew
 bench found a two-cycle case). CI passes 18 of 18 steps on the grade in
-1,136 s on a fresh clone (run `ci-6`), against the aim of 30 minutes.
+955 s on a fresh clone of `7552730` (run `ci-7`; 1,136 s in `ci-6` of
+`f599d86`), against the aim of 30 minutes.
 
 Open:
 
