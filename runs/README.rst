@@ -113,7 +113,7 @@ make-signoff-8               both      make signoff,    +0.028    0         +0.0
 ci-6                         both      CI, 18 of 18,    n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
                                        1,136 s
 port-cycles-1                both      RTL simulation,  n/a       n/a       n/a       n/a        n/a      n/a          ``port_cycles_1.rst``
-                                       1.3 against grade
+                                       both RTLs
 reset-skew-1                 rxcfg     RTL simulation,  n/a       n/a       n/a       n/a        n/a      n/a          ``reset_skew_1.rst``
                                        2 of 18 fail
 reset-skew-2                 rxcfg     RTL simulation,  n/a       n/a       n/a       n/a        n/a      n/a          ``reset_skew_1.rst``
