@@ -1,5 +1,5 @@
 Runs grade-layout-1 to -4: release 1.3's RTL at 833 ps with SLVT, and the routed tree
-===================================================================================
+=====================================================================================
 
 Before the grade's RTL patch was ready, release 1.3's RTL went through the
 grade's flow with all three threshold flavours (``make grade-sc grade-top``,
