@@ -61,7 +61,8 @@ bench found a two-cycle case). CI passes 18 of 18 steps on the grade in
 
 Open:
 
-- Every draw leaves survivors that no port can show (test plan), and no check was added for the grade's. The grade's top caught 27 of 30 in `make-signoff-9`, one above the bar, and 26 in every run before the reset fix: the strobe input's reset of `lane0_valid` is a proof that ends near sign-off's processor-time limit, and it ended within it once the ingress changed. The draw depends on the RTL's text, not on the build's path: every run on record drew the same mutants for the same RTL, and no proof on record can lower the count (testbench notes, mutants of the 1.2 GHz grade).
+- Every draw leaves survivors that no port can show (test plan), and no check was added for the grade's. The grade's top caught 27 of 30 in `make-signoff-9`, one above the bar, and 26 in every run before the reset fix: the strobe input's reset of `lane0_valid` is a proof that ends near sign-off's processor-time limit, and it ended within it once the ingress changed; where it is cut off again the top is back at exactly 26. The draw depends on the RTL's text, not on the build's path: every run on record drew the same mutants for the same RTL, and no proof on record can lower the count (testbench notes, mutants of the 1.2 GHz grade).
+- The two benches behind record `port-cycles-1` (a port monitor beside the locked bench, and a lane-alone bench) are not committed.
 - Release 1.3's refusal window covers a slow request synchronizer only while the link stays below 0.116 ns. The grade covers the link's full bound.
 - Flat timing reads the grade's worst setup at +6.0 ps, against +18.1 ps in the top's own sign-off; the flow's own final report also reads +6 ps, on a clock gate's enable in lane 0's rate matcher. Which path flat timing reads and why the two differ was not traced.
 - The grade's partition is 51 ps short at synthesis into the register ports, which placement closes.
