@@ -57,3 +57,42 @@ or on any difference but bit 58 of code block 0's word, which must be set.
 ``make eco2-vectors-bad`` shows it failing on a flag set on code block 1 and on
 a missing set. The model's own test of the committed sets clears the flag
 before it compares.
+
+Release 1.3.1
+=============
+
+Release 1.3.1 is release 1.3 with three function fixes, laid out anew at both
+levels as a drop-in replacement with release 1.3's pins, outline, grid, bumps
+and register map (REVISION still reads 0x0103). ``make fix-src`` copies the
+release's RTL, model and testbench to ``build/fix/src/`` and applies ECO 1's and
+ECO 2's patches and then those of ``eco/fix/``. Its vector sets are release
+1.3's.
+
+================================ =================================================
+file                             contents
+================================ =================================================
+``fix/rtl.patch``                the fixes: a commit while the other bank is
+                                 committed names that bank first
+                                 (``rxcfg_bank``); the grant link's ready loads
+                                 the port reset (``rxcfg_ingress``); the register
+                                 port drops a pending acknowledge at an edge
+                                 that samples the port reset
+                                 (``rxcfg_bridge_cfg``); and every assertion is
+                                 off while a logic reset lies in its window
+``fix/tb.patch``                 the testbench's tests of the three fixes
+``fix/design.json``,             the patched design of each level for the
+``fix/rxcfg_sc.json``            sign-off command
+================================ =================================================
+
+The layout side is ``tools/fix.mk``, ``flow/fix/`` and ``constraints/fix/``, and
+the sign-off configurations are ``signoff/rxcfg_sc_131.toml`` and
+``signoff/rxcfg_131.toml``.
+
+The 1.2 GHz grade
+=================
+
+The grade is release 1.3.1 with a few long paths cut by a register, laid out
+anew at both levels for 833 ps. ``make grade-src`` applies the patches of
+release 1.3.1 and then ``grade/rtl.patch``; ``grade/design.json`` and
+``grade/rxcfg_sc.json`` describe it for the sign-off command, whose
+configurations are ``signoff/rxcfg_sc_1200.toml`` and ``signoff/rxcfg_1200.toml``.

@@ -61,7 +61,7 @@ diff -ruN a/rtl/rxcfg_bank.sv b/rtl/rxcfg_bank.sv
    end
  
    // Two banks committed for the same slot: the one committed first is streamed
-@@ -89,10 +93,14 @@
+@@ -91,10 +95,14 @@
    assign fill_bank = bank_state[0] != FREE;
  
    // Bank states and tags
@@ -122,10 +122,6 @@ diff -ruN a/rtl/rxcfg_bridge_core.sv b/rtl/rxcfg_bridge_core.sv
 -  // Refusal window after the logic reset. The port starts a request up to
 -  // 7.5 ns after it rises, so one that rose just before rst_core_n was released
 -  // is first seen here in the ninth cycle of the window at the latest. The
--  // refusal waits for the end of the window, so that the port has taken any
--  // answer whose acknowledge the reset cut off before the held answer changes.
--  localparam int START_CYCLES = 9;
--  localparam logic [3:0] START_LAST = 4'd8;
 +  // Refusal window after the logic reset. The port passes a request on up to
 +  // 7.5 ns after it rises and the link adds up to one core period (0.833 ns),
 +  // so one that rose just before rst_core_n was released reaches the
@@ -133,8 +129,10 @@ diff -ruN a/rtl/rxcfg_bridge_core.sv b/rtl/rxcfg_bridge_core.sv
 +  // just short of that, so the request's first stage can take it in the
 +  // eleventh cycle, and a synchronizer that takes one cycle longer to resolve
 +  // shows it in the twelfth, the window's last (12 cycles, 10.0 ns). The
-+  // refusal waits for the end of the window, so that the port has taken any
-+  // answer whose acknowledge the reset cut off before the held answer changes.
+   // refusal waits for the end of the window, so that the port has taken any
+   // answer whose acknowledge the reset cut off before the held answer changes.
+-  localparam int START_CYCLES = 9;
+-  localparam logic [3:0] START_LAST = 4'd8;
 +  localparam int START_CYCLES = 12;
 +  localparam logic [3:0] START_LAST = 4'd11;
  
@@ -213,9 +211,9 @@ diff -ruN a/rtl/rxcfg_ingress.sv b/rtl/rxcfg_ingress.sv
  
    input  logic grant_valid,
    input  logic [127:0] grant_data,
-@@ -61,7 +61,23 @@
-     end
-   end
+@@ -75,9 +75,23 @@
+ 
+   assign reset_near = (rst_n !== 1'b1) || (reset_recent != '0) || !reset_seen;
  
 +  // Port reset of the link
 +  // grant_ready has a budget of 380 ps after the edge, too short for a wire
@@ -232,20 +230,13 @@ diff -ruN a/rtl/rxcfg_ingress.sv b/rtl/rxcfg_ingress.sv
 +  );
 +
    // Link register
+-  // ready_reg loads the port reset, so grant_ready stays low at the edge after
+-  // a port reset of one cycle, where the logic reset is captured.
 +  // Low for one more edge after the port reset, which covers a logic reset
 +  // that the core's synchronizer resolves a cycle later
    assign grant_ready = ready_reg && port_rst_n;
  
    always_ff @(posedge clk) begin
-@@ -69,7 +87,7 @@
-       ready_reg <= 1'b0;
-       link_valid <= 1'b0;
-     end else begin
--      ready_reg <= 1'b1;
-+      ready_reg <= port_rst_n;
-       link_valid <= grant_valid && grant_ready;
-     end
-   end
 diff -ruN a/rtl/rxcfg_ratematch.sv b/rtl/rxcfg_ratematch.sv
 --- a/rtl/rxcfg_ratematch.sv
 +++ b/rtl/rxcfg_ratematch.sv

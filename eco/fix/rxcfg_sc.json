@@ -1,0 +1,102 @@
+{
+  "top": "rxcfg_sc",
+  "files": [
+    "build/fix/src/rtl/rxcfg_pkg.sv",
+    "build/fix/src/rtl/rxcfg_divider.sv",
+    "build/fix/src/rtl/rxcfg_mcs_table.sv",
+    "build/fix/src/rtl/rxcfg_tbs_table.sv",
+    "build/fix/src/rtl/rxcfg_lifting_size.sv",
+    "build/fix/src/rtl/rxcfg_symbol_plan.sv",
+    "build/fix/src/rtl/rxcfg_tb_pipe.sv",
+    "build/fix/src/rtl/rxcfg_ratematch.sv",
+    "build/fix/src/rtl/rxcfg_remap_count.sv",
+    "build/fix/src/rtl/rxcfg_remap_pack.sv",
+    "build/fix/src/rtl/rxcfg_remap.sv",
+    "build/fix/src/rtl/rxcfg_sram_256x64.sv",
+    "build/fix/src/rtl/rxcfg_sram_32x46.sv",
+    "build/fix/src/rtl/rxcfg_bank.sv",
+    "build/fix/src/rtl/rxcfg_streamer.sv",
+    "build/fix/src/rtl/rxcfg_mbist.sv",
+    "build/fix/src/rtl/rxcfg_lane_regs.sv",
+    "build/fix/src/rtl/rxcfg_lane.sv",
+    "build/fix/src/rtl/rxcfg_sc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst_sc_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rxcfg_tb",
+    "files": [
+      "build/fix/src/rtl/rxcfg_sync.sv",
+      "build/fix/src/rtl/rxcfg_reset_sync.sv",
+      "build/fix/src/rtl/rxcfg_ingress.sv",
+      "build/fix/src/rtl/rxcfg_strobe_in.sv",
+      "build/fix/src/rtl/rxcfg_bridge_cfg.sv",
+      "build/fix/src/rtl/rxcfg_bridge_core.sv",
+      "build/fix/src/rtl/rxcfg_bridge.sv",
+      "build/fix/src/rtl/rxcfg_regs.sv",
+      "build/fix/src/rtl/rxcfg_domain_ctrl.sv",
+      "build/fix/src/rtl/rxcfg_clock_gate.sv",
+      "build/fix/src/rtl/rxcfg_clamp.sv",
+      "build/fix/src/rtl/rxcfg_east.sv",
+      "build/fix/src/rtl/rxcfg.sv",
+      "build/fix/src/tb/rxcfg_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco2/vectors"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload +vector_root=build/eco2/vectors",
+      "+test=basic +vector_root=build/eco2/vectors +next=first_cb",
+      "+test=basic +vector_root=build/eco2/vectors +vectors=r1 +next=crs_alt +next_root=build/eco2/vectors",
+      "+test=reset_core +vector_root=build/eco2/vectors",
+      "+test=reset_cfg +vector_root=build/eco2/vectors",
+      "+test=port_reset +vector_root=build/eco2/vectors",
+      "+test=power +vector_root=build/eco2/vectors",
+      "+test=bist +vector_root=build/eco2/vectors",
+      "+test=bist +vector_root=build/eco2/vectors +sram_fault=g_lane[0].u_lane.u_bank.g_macros[0].u_remap +fault_lane=1 +fault_macro=0",
+      "+test=slots +vector_root=build/eco2/vectors",
+      "+test=settings +vector_root=build/eco2/vectors",
+      "+test=tables +vector_root=build/eco2/vectors"
+    ],
+    "instance": "dut.u_sc",
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/fix/src/model/rxcfg_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/fix/rxcfg_sc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst",
+      "doc/microarchitecture.rst"
+    ]
+  }
+}
