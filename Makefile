@@ -131,12 +131,24 @@ eco2-vectors-bad: $(ECO2_VECTORS)/done
 	test $$(grep -c '^FAULT' $(ECO2_VECTORS_BAD)/missing.txt) -eq 1
 	@echo "eco2-vectors-bad: both bad inputs failed as expected"
 
-# The 1.2 GHz grade: release 1.3's copy again, with the grade's patches of
-# eco/grade/ on top of ECO 1's and ECO 2's. Its function is release 1.3's, so
-# it reads release 1.3's vector sets.
+# Release 1.3.1: release 1.3's copy again, with the fixes of eco/fix/ on top
+# of ECO 1's and ECO 2's patches. Its vector sets are release 1.3's.
+FIX := fix
+FIX_SRC := $(BUILD)/$(FIX)/src
+FIX_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/fix/*.patch))
+.PHONY: fix-src
+
+fix-src: $(FIX_SRC)/applied
+
+$(FIX_SRC)/applied: $$(call stamp,$(FIX).src,$(ECO_FROZEN) $(FIX_PATCHES),)
+	$(call copy_and_patch,$(FIX_SRC),$(FIX_PATCHES))
+
+# The 1.2 GHz grade: release 1.3.1's copy again, with the grade's patches of
+# eco/grade/ on top. Its function is release 1.3.1's, so it reads release
+# 1.3's vector sets.
 GRADE := grade
 GRADE_SRC := $(BUILD)/$(GRADE)/src
-GRADE_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/grade/*.patch))
+GRADE_PATCHES := $(FIX_PATCHES) $(sort $(wildcard eco/grade/*.patch))
 GRADE_PERIOD_NS := 0.833
 .PHONY: grade-src
 
@@ -145,11 +157,18 @@ grade-src: $(GRADE_SRC)/applied
 $(GRADE_SRC)/applied: $$(call stamp,$(GRADE).src,$(ECO_FROZEN) $(GRADE_PATCHES),)
 	$(call copy_and_patch,$(GRADE_SRC),$(GRADE_PATCHES))
 
-# The grade keeps release 1.3's bumps, so its top's feed points must match the
-# [power] sources of release 1.3's sign-off configuration
-.PHONY: grade-supply-check grade-gating-check
+# Release 1.3.1 and the grade keep release 1.3's bumps, so each top's feed
+# points must match the [power] sources of release 1.3's sign-off configuration
+.PHONY: grade-supply-check grade-gating-check fix-supply-check fix-gating-check
 grade-supply-check:
 	$(PYTHON) scripts/check_supply.py --release signoff/$(TOP)_eco2.toml $(BUILD)/$(GRADE)/$(TOP)/grid/sources.toml
+
+fix-supply-check:
+	$(PYTHON) scripts/check_supply.py --release signoff/$(TOP)_eco2.toml $(BUILD)/$(FIX)/$(TOP)/grid/sources.toml
+
+fix-gating-check:
+	$(MAKE) --no-print-directory gating-check GATING_SC=$(BUILD)/$(FIX)/$(PARTITION)/synth/synth.v \
+	  GATING_TOP=$(BUILD)/$(FIX)/$(TOP)/synth/synth.v
 
 grade-gating-check:
 	$(MAKE) --no-print-directory gating-check GATING_SC=$(BUILD)/$(GRADE)/$(PARTITION)/synth/synth.v \
@@ -233,6 +252,7 @@ include tools/handoff.mk
 include tools/eco1.mk
 include tools/lp.mk
 include tools/eco2.mk
+include tools/fix.mk
 include tools/grade.mk
 include tools/bridge_window.mk
 include tools/reset_skew.mk
@@ -294,10 +314,11 @@ image-merged:
 	  --lef $(MACRO_LEFS) --partition $(PARTITION) --width 900 --oversize 6 --out $(BUILD)/$(TOP)/images/merged.png
 	convert $(BUILD)/$(TOP)/images/merged.png -resize 900x -colors 64 PNG8:$(MERGED_IMAGE)
 
-# Whole sign-off from the sources. signoff: the 1.2 GHz grade, that is
-# release 1.3 built as by signoff-1.3 and held to the GDS of run
-# make-signoff-7, then the grade laid out anew at both levels, sign-off of its
-# configurations and the project's own checks on its netlists. signoff-1.3:
+# Whole sign-off from the sources. signoff: release 1.3.1 and the 1.2 GHz
+# grade, that is release 1.3 built as by signoff-1.3 and held to the GDS of
+# run make-signoff-7, then release 1.3.1 and the grade laid out anew at both
+# levels, sign-off of the configurations of both and the project's own checks
+# on their netlists. signoff-1.3:
 # release 1.3, that is release 1.2's layouts of both levels (release 1.0 to
 # GDS, ECO 1 on both, release 1.2 anew) held to the GDS of runs
 # make-signoff-3 and make-signoff-4, then ECO 2 on both levels in metal only,
@@ -307,7 +328,7 @@ image-merged:
 # build/signoff_1.3_summary.txt to build/signoff_base_summary.txt.
 .PHONY: signoff-base signoff-1.1 signoff-1.2 signoff-1.3
 signoff:
-	BUILD=$(BUILD) MAKE="$(MAKE)" PYTHON=$(PYTHON) bash scripts/signoff_all.sh grade
+	BUILD=$(BUILD) MAKE="$(MAKE)" PYTHON=$(PYTHON) RECORD=$(RECORD) bash scripts/signoff_all.sh grade
 
 signoff-1.3:
 	BUILD=$(BUILD) MAKE="$(MAKE)" PYTHON=$(PYTHON) bash scripts/signoff_all.sh eco2

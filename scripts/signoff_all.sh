@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Both levels from their sources to GDS, sign-off of each, and the project's own checks.
 # "grade" (the default) builds release 1.3 and holds its GDS to those of run
-# make-signoff-7, then lays out the 1.2 GHz grade at both levels, holds its GDS
-# to those of run grade-layout-11 and signs off its configurations; "eco2"
-# signs off release 1.3 (release 1.2's layouts, held to the GDS of run
-# make-signoff-4, and ECO 2 on them in metal only); "lp" signs off release 1.2
-# (its release 1.1 layouts held to make-signoff-3's GDS); "eco1" signs off
-# release 1.1 (ECO 1 on the released layouts); "base" signs off release 1.0's own.
+# make-signoff-7, then lays out release 1.3.1 and the 1.2 GHz grade at both
+# levels, holds their GDS to those of runs fix-layout-1 and grade-layout-12 and
+# signs off the configurations of both; "eco2" signs off release 1.3 (release
+# 1.2's layouts, held to the GDS of run make-signoff-4, and ECO 2 on them in
+# metal only); "lp" signs off release 1.2 (its release 1.1 layouts held to
+# make-signoff-3's GDS); "eco1" signs off release 1.1 (ECO 1 on the released
+# layouts); "base" signs off release 1.0's own.
 set -u
 # A figure that a report lacks fails its step, also inside a pipeline
 set -o pipefail
@@ -20,7 +21,7 @@ case $release in
   grade)
     summary=$build/signoff_summary.txt
     layouts=$build/grade
-    configs=(rxcfg_sc_1200 rxcfg_1200)
+    configs=(rxcfg_sc_131 rxcfg_131 rxcfg_sc_1200 rxcfg_1200)
     ;;
   eco2)
     summary=$build/signoff_1.3_summary.txt
@@ -193,9 +194,13 @@ if { [ "$release" = eco2 ] || [ "$release" = grade ]; } && [ "$failed" -eq 0 ]; 
 fi
 if [ "$release" = grade ] && [ "$failed" -eq 0 ]; then
   step release_1.3_gds identity_figures sha256sum -c runs/make_signoff_7.gds.sha256
+  layouts=$build/fix
+  step fix_layout grade_figures "$make" fix-src fix-synth fix
+  layouts=$build/grade
   step grade_layout grade_figures "$make" grade-src grade-synth grade
   if [ "$failed" -eq 0 ]; then
-    step grade_gds identity_figures sha256sum -c runs/grade_layout_11.gds.sha256
+    step fix_gds identity_figures sha256sum -c runs/fix_layout_1.gds.sha256
+    step grade_gds identity_figures sha256sum -c runs/grade_layout_12.gds.sha256
   fi
 fi
 if [ "$failed" -gt 0 ]; then
@@ -204,55 +209,81 @@ if [ "$failed" -gt 0 ]; then
 fi
 
 # One whole sign-off run at a time, the partition first, since the top's
-# levels check reads the partition's run
+# levels check reads the partition's run. RECORD=1 renews the configurations'
+# rows of runs/signoff.csv, after a change that moves their figures.
+record_option=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record_option=(--record)
+fi
 for config in "${configs[@]}"; do
-  step "signoff_$config" signoff_figures signoff run "signoff/$config.toml"
+  step "signoff_$config" signoff_figures signoff run "signoff/$config.toml" "${record_option[@]}"
 done
 
-if [ "$release" = eco1 ]; then
-  step eco_equivalence equivalence_figures "$make" eco-equiv
-elif [ "$release" = eco2 ]; then
-  step eco2_equivalence equivalence_figures "$make" eco2-equiv-final
-  step gating_check check_figures "$make" eco2-gating-check
-elif [ "$release" = grade ]; then
-  step grade_equivalence equivalence_figures "$make" grade-equiv-final
-  step layout_check check_figures "$make" grade-layout-check
-  step supply_check check_figures "$make" grade-supply-check
-  step gating_check check_figures "$make" grade-gating-check
+# The project's checks on one build's final netlists and layouts
+# build_checks PREFIX LAYOUTS: PREFIX names its make rules (fix-, grade-, ...)
+build_checks() {
+  local prefix=$1 name=${1%-}
+  layouts=$2
+  final_sc=$layouts/rxcfg_sc/final/rxcfg_sc
+  final_top=$layouts/rxcfg/final/rxcfg
+  local tag=${3:-}
+  case $release in
+    eco1)
+      step eco_equivalence equivalence_figures "$make" eco-equiv
+      ;;
+    eco2)
+      step eco2_equivalence equivalence_figures "$make" eco2-equiv-final
+      step gating_check check_figures "$make" eco2-gating-check
+      ;;
+    grade)
+      step "${tag}equivalence" equivalence_figures "$make" "${prefix}equiv-final"
+      step "${tag}layout_check" check_figures "$make" "${prefix}layout-check"
+      step "${tag}supply_check" check_figures "$make" "${prefix}supply-check"
+      step "${tag}gating_check" check_figures "$make" "${prefix}gating-check"
+      ;;
+    lp)
+      step lp_equivalence equivalence_figures "$make" lp-equiv-final
+      step layout_check check_figures "$make" lp-layout-check
+      step supply_check check_figures "$make" supply-check
+      step gating_check check_figures "$make" gating-check
+      ;;
+  esac
+  step "${tag}scan_sim" scan_figures "$make" scan-sim SCAN_NETLIST_TOP="$final_top.v" SCAN_NETLIST_SC="$final_sc.v" \
+    SCAN_SIM_DIR="$layouts/rxcfg/scan_sim"
+  local netsim_vectors=()
+  if [ "$release" = eco2 ] || [ "$release" = grade ]; then
+    netsim_vectors=(NETSIM_VECTORS="$build/eco2/vectors/workload")
+  fi
+  step "${tag}netsim" netsim_figures "$make" netsim NETLIST_TOP="$final_top.v" NETLIST_SC="$final_sc.v" \
+    NETSIM_DIR="$layouts/netsim" "${netsim_vectors[@]}"
+  local flat_constraints=()
+  if [ "$release" = grade ]; then
+    flat_constraints=(SDC_DIR="constraints/$name")
+  fi
+  step "${tag}flat_timing" flat_figures "$make" flat-timing FLAT_DIR="$layouts/flat" "${flat_constraints[@]}" \
+    FLAT_NETLIST_TOP="$final_top.v" FLAT_NETLIST_SC="$final_sc.v" \
+    FLAT_DEF_TOP="$final_top.def" FLAT_DEF_SC="$final_sc.def" \
+    FLAT_SPEF_TOP_slow="$final_top.spef" FLAT_SPEF_TOP_fast="$final_top.spef" \
+    FLAT_SPEF_SC_slow="$final_sc.spef" FLAT_SPEF_SC_fast="$final_sc.spef" FLAT_CLOCK_TREE_BUILT=1
+  step "${tag}targets" targets_figures "$PYTHON" scripts/check_targets.py "$layouts"
+  case $release in
+    eco1) step handoff handoff_figures "$make" eco-handoff-check eco-clamp-check ;;
+    eco2) step handoff handoff_figures "$make" eco2-handoff-check eco2-clamp-check ;;
+    grade) step "${tag}handoff" handoff_figures "$make" "${prefix}handoff-check" "${prefix}clamp-check" ;;
+    lp) step handoff handoff_figures "$make" lp-handoff-check lp-clamp-check ;;
+  esac
+}
+
+if [ "$release" = grade ]; then
+  build_checks fix- "$build/fix" fix_
+  build_checks grade- "$build/grade" grade_
+  # Benches of the ports across resets, on release 1.3.1 and the grade, and
+  # the unfixed sources that each new test must fail on
   step refusal_window check_figures "$make" grade-bridge-window grade-bridge-window-release
   step reset_skew check_figures "$make" grade-reset-skew grade-reset-skew-bad
-elif [ "$release" = lp ]; then
-  step lp_equivalence equivalence_figures "$make" lp-equiv-final
-  step layout_check check_figures "$make" lp-layout-check
-  step supply_check check_figures "$make" supply-check
-  step gating_check check_figures "$make" gating-check
-fi
-step scan_sim scan_figures "$make" scan-sim SCAN_NETLIST_TOP="$final_top.v" SCAN_NETLIST_SC="$final_sc.v" \
-  SCAN_SIM_DIR="$layouts/rxcfg/scan_sim"
-netsim_vectors=()
-if [ "$release" = eco2 ] || [ "$release" = grade ]; then
-  netsim_vectors=(NETSIM_VECTORS="$build/eco2/vectors/workload")
-fi
-step netsim netsim_figures "$make" netsim NETLIST_TOP="$final_top.v" NETLIST_SC="$final_sc.v" \
-  NETSIM_DIR="$layouts/netsim" "${netsim_vectors[@]}"
-flat_constraints=()
-if [ "$release" = grade ]; then
-  flat_constraints=(SDC_DIR=constraints/grade)
-fi
-step flat_timing flat_figures "$make" flat-timing FLAT_DIR="$layouts/flat" "${flat_constraints[@]}" \
-  FLAT_NETLIST_TOP="$final_top.v" FLAT_NETLIST_SC="$final_sc.v" \
-  FLAT_DEF_TOP="$final_top.def" FLAT_DEF_SC="$final_sc.def" \
-  FLAT_SPEF_TOP_slow="$final_top.spef" FLAT_SPEF_TOP_fast="$final_top.spef" \
-  FLAT_SPEF_SC_slow="$final_sc.spef" FLAT_SPEF_SC_fast="$final_sc.spef" FLAT_CLOCK_TREE_BUILT=1
-step targets targets_figures "$PYTHON" scripts/check_targets.py "$layouts"
-if [ "$release" = eco1 ]; then
-  step handoff handoff_figures "$make" eco-handoff-check eco-clamp-check
-elif [ "$release" = eco2 ]; then
-  step handoff handoff_figures "$make" eco2-handoff-check eco2-clamp-check
-elif [ "$release" = grade ]; then
-  step handoff handoff_figures "$make" grade-handoff-check grade-clamp-check
-elif [ "$release" = lp ]; then
-  step handoff handoff_figures "$make" lp-handoff-check lp-clamp-check
+  step fix_tests check_figures "$make" fix-tests fix-tests-before
+else
+  build_checks "" "$layouts"
 fi
 
 if [ "$failed" -eq 0 ]; then

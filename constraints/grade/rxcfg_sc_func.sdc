@@ -9,8 +9,9 @@ source $here/rxcfg_queries.sdc
 # Mode
 # Functional mode runs with test logic off.
 set_case_analysis 0 [get_ports scan_en]
-# Each macro of lanes 1 to 3 is with its lane, not the BIST engine.
-rxcfg_hold_registers 0 *u_mbist.running*
+# Software starts BIST by a register write on one lane while the others
+# stream, so the BIST select of every lane switches in this mode and is left
+# free: its paths into the memories and the lane's status are timed here.
 
 source $here/rxcfg_environment.sdc
 source $grade/rxcfg_sc_ports.sdc

@@ -2,15 +2,6 @@
 
 source [file join [file dirname [info script]] .. .. .. constraints grade rxcfg_func.sdc]
 
-# The functional mode holds lane 0's BIST flag at 0, which hides the
-# engine's paths into the memories. Left free, the flag lets repair see the
-# paths of both modes, as sign-off times them one mode at a time.
-foreach cell [get_cells *u_mbist.running*] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-        unset_case_analysis $pin
-    }
-}
-
 # A free scan enable lets hold repair see the shift paths between flops
 unset_case_analysis [get_ports scan_en]
 

@@ -1,0 +1,3 @@
+# Hokitika-RXCFG partition rxcfg_sc, release 1.3.1, scan shift: release 1.3's mode as it stands
+
+source [file join [file dirname [info script]] .. rxcfg_sc_scan_shift.sdc]
