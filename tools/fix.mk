@@ -22,6 +22,14 @@ FIX_SETTINGS = $(LP_SETTINGS) BUILD=$(FIX_BUILD) FLOW_DIRS="flow/fix flow/lp" SD
   SYNTH_OPTIONS="-gate $(LP_GATE) -gate_min_bits $(LP_GATE_MIN_BITS) -gate_max_bits $(LP_GATE_MAX_BITS) -gate_except $(FIX_GATE_EXCEPT)"
 FIX_MAKE = $(MAKE) --no-print-directory $(FIX_SETTINGS)
 
+# The partition's ECO stage also repairs its scan enable tree, by a hook of
+# this folder
+FIX_SC_ECO_REPAIR := tools/scan_enable_repair.tcl
+ifeq ($(FLOW_DIRS),flow/fix flow/lp)
+$(BUILD)/$(PARTITION)/eco/eco.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) ECO_REPAIR_TCL=$(FIX_SC_ECO_REPAIR)
+$(BUILD)/$(PARTITION)/eco/eco.odb: $$(call stamp,$(PARTITION).eco_repair,$(FIX_SC_ECO_REPAIR),)
+endif
+
 .PHONY: fix-synth fix-sc fix-top fix
 fix-synth: $(FIX_SRC)/applied
 	$(FIX_MAKE) synth

@@ -28,9 +28,10 @@ GRADE_SETTINGS = $(LP_SETTINGS) BUILD=$(GRADE_BUILD) FLOW_DIRS="flow/grade flow/
   TOP_ECO_REPAIR_FILES="tools/top_eco_repair.tcl tools/lp_top_eco_repair.tcl tools/grade_even_tree.tcl tools/grade_top_eco_repair.tcl"
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
-# The partition's ECO stage of the grade also evens its routed tree, by a
-# hook of this folder
-GRADE_SC_ECO_REPAIR := tools/grade_even_tree.tcl
+# The partition's ECO stage of the grade also repairs its scan enable tree
+# and evens its routed tree, by hooks of this folder
+GRADE_SC_ECO_REPAIR := tools/grade_sc_eco_repair.tcl
+GRADE_SC_ECO_REPAIR_FILES := $(GRADE_SC_ECO_REPAIR) tools/scan_enable_repair.tcl tools/grade_even_tree.tcl
 ifeq ($(FLOW_DIRS),flow/grade flow/lp)
 # Every level of the partition's tree above the registers gets the
 # double-spaced rule (its stage script asks for half, and the laypnr option
@@ -49,7 +50,7 @@ $(BUILD)/$(TOP)/clock/clock.odb: private CTS_ARGS = $(GRADE_TOP_CTS_ARGS)
 $(BUILD)/$(TOP)/clock/clock.odb: $$(call stamp,$(TOP).clock_rule,flow/$(TOP)/clock.tcl,$(GRADE_TOP_CTS_ARGS))
 
 $(BUILD)/$(PARTITION)/eco/eco.odb: private STAGE_ENV = CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) ECO_REPAIR_TCL=$(GRADE_SC_ECO_REPAIR)
-$(BUILD)/$(PARTITION)/eco/eco.odb: $$(call stamp,$(PARTITION).eco_repair,$(GRADE_SC_ECO_REPAIR),)
+$(BUILD)/$(PARTITION)/eco/eco.odb: $$(call stamp,$(PARTITION).eco_repair,$(GRADE_SC_ECO_REPAIR_FILES),)
 endif
 
 .PHONY: grade-synth grade-sc grade-top grade
