@@ -1,5 +1,5 @@
-# Partition ECO of the 1.2 GHz grade: release 1.2's stage, then the routed
-# tree evened and timing repaired again by the tool's hook
+# Partition ECO of the 1.2 GHz grade: release 1.2's stage, then the tool's hook:
+# the scan enable tree repaired, the routed tree evened and timing repaired again
 
 source [file join [file dirname [info script]] .. .. rxcfg_sc eco.tcl]
 

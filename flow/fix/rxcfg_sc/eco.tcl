@@ -1,0 +1,19 @@
+# Partition ECO of release 1.3.1: release 1.2's stage, then the scan enable
+# tree repaired by the tool's hook
+
+source [file join [file dirname [info script]] .. .. rxcfg_sc eco.tcl]
+
+remove_fillers
+source $::env(ECO_REPAIR_TCL)
+place_fillers
+set violations [count_drc eco]
+if {$violations > 0} {
+  detailed_route -output_drc [file join [stage_dir eco] drc_again.rpt]
+  set violations [count_drc eco]
+}
+set antennas [count_antennas eco]
+save_stage eco
+
+extract_routed eco
+report_clock_tree eco clk_core
+report_stage eco [list "antenna violations" $antennas "router violations" $violations]
