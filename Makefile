@@ -256,6 +256,7 @@ include tools/fix.mk
 include tools/grade.mk
 include tools/bridge_window.mk
 include tools/reset_skew.mk
+include tools/fix_tests.mk
 
 # Netlist simulations that sign-off does not run: reset, clamps and BIST
 include tools/netsim.mk

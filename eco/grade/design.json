@@ -108,13 +108,13 @@
       "+test=workload +vector_root=build/eco2/vectors",
       "+test=basic +vector_root=build/eco2/vectors +next=first_cb",
       "+test=basic +vector_root=build/eco2/vectors +vectors=r1 +next=crs_alt +next_root=build/eco2/vectors",
-      "+test=reset_core +vector_root=build/eco2/vectors",
+      "+test=reset_core +vector_root=build/eco2/vectors +next=reset_burst",
       "+test=reset_cfg +vector_root=build/eco2/vectors",
-      "+test=port_reset +vector_root=build/eco2/vectors",
+      "+test=port_reset +vector_root=build/eco2/vectors +next=reset_write",
       "+test=power +vector_root=build/eco2/vectors",
       "+test=bist +vector_root=build/eco2/vectors",
       "+test=bist +vector_root=build/eco2/vectors +sram_fault=g_lane[0].u_lane.u_bank.g_macros[0].u_remap +fault_lane=1 +fault_macro=0",
-      "+test=slots +vector_root=build/eco2/vectors",
+      "+test=slots +vector_root=build/eco2/vectors +next=bank_order",
       "+test=settings +vector_root=build/eco2/vectors",
       "+test=tables +vector_root=build/eco2/vectors"
     ]
