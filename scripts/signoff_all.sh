@@ -2,7 +2,7 @@
 # Both levels from their sources to GDS, sign-off of each, and the project's own checks.
 # "grade" (the default) builds release 1.3 and holds its GDS to those of run
 # make-signoff-7, then lays out release 1.3.1 and the 1.2 GHz grade at both
-# levels, holds their GDS to those of runs fix-layout-1 and grade-layout-12 and
+# levels, holds their GDS to those of runs fix-layout-3 and grade-layout-13 and
 # signs off the configurations of both; "eco2" signs off release 1.3 (release
 # 1.2's layouts, held to the GDS of run make-signoff-4, and ECO 2 on them in
 # metal only); "lp" signs off release 1.2 (its release 1.1 layouts held to
@@ -199,8 +199,8 @@ if [ "$release" = grade ] && [ "$failed" -eq 0 ]; then
   layouts=$build/grade
   step grade_layout grade_figures "$make" grade-src grade-synth grade
   if [ "$failed" -eq 0 ]; then
-    step fix_gds identity_figures sha256sum -c runs/fix_layout_1.gds.sha256
-    step grade_gds identity_figures sha256sum -c runs/grade_layout_12.gds.sha256
+    step fix_gds identity_figures sha256sum -c runs/fix_layout_3.gds.sha256
+    step grade_gds identity_figures sha256sum -c runs/grade_layout_13.gds.sha256
   fi
 fi
 if [ "$failed" -gt 0 ]; then
