@@ -9,11 +9,39 @@ north edge. This page lists what the chip around the block must provide. Bus
 formats and registers are in the Hokitika-RXCFG interface specification, and
 what the block computes is in the Hokitika-RXCFG specification.
 
-1.2 GHz grade
+Release 1.3.1
 -------------
 
-The 1.2 GHz grade is release 1.3 with ``clk_core`` at 833 ps (1.20 GHz), met
-at the slow corner (SS, 0.63 V, 100 C). It computes exactly what release 1.3
+Release 1.3.1 is release 1.3 with three function fixes (specification, release
+1.3.1), laid out anew at both levels at 952 ps. For chip integration it
+replaces release 1.3 as a drop-in: the pins, their order, the outline, the M8
+and M9 grid, the bump map and the register map are release 1.3's, REVISION
+still reads 0x0103, and every count that the specifications fix at the ports
+is unchanged.
+
+What changes for the chip:
+
+- Same-slot order. Of two grants committed for one slot, the one committed
+  first streams, also after a bank has been freed as passed and filled again.
+- Short resets. A core or register-port reset of the minimum two periods that
+  the first synchronizer stage samples low at one edge only no longer lets the
+  grant link or the register port complete a transfer at the edge at which the
+  logic captures reset, and no assertion of the RTL fires on it, so a
+  chip-level simulation with such a reset runs on.
+- Every view is written again from the new layouts. ``make fix-handoff`` fills
+  ``build/fix/handoff/`` with the same views as ``make handoff`` does, and
+  ``make fix-handoff-check`` reads them back. A chip that took release 1.3
+  replaces all of them but the UPF, which is unchanged.
+- The functional modes of the hand-off constraints leave the BIST selects
+  free (specification, modes), so chip-level timing also sees the paths from
+  each select into its lane's macros and status, which release 1.3's
+  constraints held constant.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is release 1.3.1 with ``clk_core`` at 833 ps (1.20 GHz), met
+at the slow corner (SS, 0.63 V, 100 C). It computes exactly what release 1.3.1
 computes, and for chip integration it replaces release 1.3 as a drop-in. The
 pins, their order, the outline, the M8 and M9 grid, the bump map and the
 register map are release 1.3's, REVISION still reads 0x0103, and the
@@ -67,7 +95,7 @@ What changes for the chip:
   typical views and are estimates, as for release 1.3.
 
 Release 1.3 is still built and signed off by ``make signoff-1.3``, and
-``make signoff`` builds and signs off the grade.
+``make signoff`` builds and signs off release 1.3.1 and the grade.
 
 Release 1.3
 -----------
@@ -278,7 +306,8 @@ The two clocks are asynchronous, and no other clock exists. The clock tree of
 ``clk_core`` reaches the top's registers about 0.44 ns after the pin at the
 slow corner. Each reset is synchronized inside the block, so it may be asserted
 and released at any time, but it must stay low for at least two cycles of its
-own clock, and that clock must run meanwhile.
+own clock, and that clock must run meanwhile. ``clk_cfg`` may stop between
+register accesses, while ``cfg_req`` and ``cfg_ack`` are both low.
 
 A core reset clears the domain controller, which turns the partition off: the
 clamps are set, its reset is asserted and its clock is gated. Software must
@@ -312,8 +341,11 @@ Grants and strobes
 The grant link has a ready signal, but it stays high except around a core reset.
 The block does not hold the link for a busy lane. It drops the grant and counts
 it instead, so the upstream must send a lane no more than two grants ahead of
-what that lane can take. A lane takes a new grant once one of its two banks is
-free, which is normally at the slot start that makes the previous grant active.
+the one that the lane is computing. A grant on its way from the link to an idle
+lane already counts as that one, so an idle lane with a free bank keeps three
+grants taken on consecutive edges and drops a fourth (specification, ingress).
+A lane takes a new grant once one of its two banks is free, which is normally
+at the slot start that makes the previous grant active.
 
 The slot tag of a grant and of a strobe is the continuous slot count modulo 16.
 It must not restart at a frame boundary. A grant may name a slot at most seven

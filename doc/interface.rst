@@ -86,6 +86,9 @@ strobe is ignored and counted in ``STROBE_EARLY_COUNT``. The first beat of each
 bus of each lane that streams for a strobe sampled at edge t is sampled
 downstream at edge t + 8.
 
+After a core reset, strobes are taken from the first edge at which
+``grant_ready`` is high. A strobe sampled at an earlier edge may be lost.
+
 Demapper bus
 ------------
 
@@ -143,7 +146,7 @@ word              bits    field
 ================= ======= ====================================================
 symbol            63:62   0
                   11:0    data REs of the symbol (closed form)
-                  12      DMRS symbol
+                  12      DMRS symbol inside the allocation
                   13      PTRS symbol
                   14      allocated symbol
                   35:15   bit offset
@@ -197,7 +200,8 @@ word   fields
 1      [13:0] K, [28:14] N_cb, [29] limited buffer applied, [45:30] rnti
 2      [20:0] G, [29:21] prb_start, [38:30] prb_count, [42:39] sym_start
 3      [3:0] sym_count, [7:4] slot tag, [12:8] mcs, [14:13] cdm_groups,
-       [15] DMRS type 2, [29:16] DMRS symbols, [43:30] PTRS symbols
+       [15] DMRS type 2, [29:16] DMRS symbols inside the allocation,
+       [43:30] PTRS symbols
 4      [30:0] c_init
 8 + l  symbol l: [20:0] bit offset, [41:21] bit count
 ====== ========================================================================
@@ -365,6 +369,8 @@ offset name                  type fields
 
 A domain command that the state does not allow (power-up unless off, power-down
 unless on), and any other value, completes with ``cfg_error`` and no effect.
+A drain takes its count from DRAIN_TIMEOUT when it starts, so a write to
+DRAIN_TIMEOUT during a drain applies to the next drain.
 
 REVISION exists from release 1.3. Bits 31:16 read 0, and a write is ignored
 without error, as for ID. In releases 1.0 to 1.2 offset 0x06 is unmapped and
@@ -406,14 +412,14 @@ offset name                 type fields
 
 All lane registers reset to 0. STATUS bit 0 is the only bit of STATUS that a
 write changes. A BIST start while the lane is not idle, or while BIST runs,
-completes with ``cfg_error`` and no effect, and so does a start while grants
-for the lane wait in its queue. Settings written while a grant is
-being computed take effect from the next grant that the lane accepts. A grant
-takes its snapshot of the settings in the clk_core cycle in which the lane
+completes with ``cfg_error`` and no effect, and so does a start while grants for
+the lane wait in its queue. A write to BIST_CTRL with bit 0 clear has no effect
+and completes without error, whatever the lane's state. Settings written while a
+grant is being computed take effect from the next grant that the lane accepts. A
+grant takes its snapshot of the settings in the clk_core cycle in which the lane
 accepts it from its queue, from the values held before that cycle's edge, so a
-lane register write performed in that same cycle also takes effect from the
-next grant. At the ports this gives, for a lane with a free bank and an empty
-queue:
+lane register write performed in that same cycle also takes effect from the next
+grant. At the ports this gives, for a lane with a free bank and an empty queue:
 
 - a grant taken on the grant link before ``cfg_req`` of the write rises uses
   the old value, because the lane accepts it about three clk_core cycles after

@@ -74,7 +74,7 @@ Modes
 =============== =========================================================
 mode            held by case analysis
 =============== =========================================================
-``func``        ``test_mode`` 0, ``scan_en`` 0, BIST selects 0
+``func``        ``test_mode`` 0, ``scan_en`` 0; the BIST selects are free
 ``func_sc_off`` as ``func``, and the clamp enable active
 ``scan_shift``  ``test_mode`` 1, ``scan_en`` 1
 ``bist``        ``test_mode`` 0, ``scan_en`` 0, BIST selects 1
@@ -82,7 +82,13 @@ mode            held by case analysis
 
 The partition has the modes ``func``, ``scan_shift`` and ``bist``. The BIST
 selects are the registers that switch each macro wrapper from the lane to the
-lane's BIST engine.
+lane's BIST engine. They switch during functional operation: software starts
+BIST with a register write on one lane while the other lanes stream, and the
+select falls again when the run ends. The functional modes therefore time the
+paths from each select through the wrapper multiplexers into its lane's macros
+and into the lane's ready, available and idle, at both corners, in sign-off and
+in the constraints handed to chip integration. ``bist`` times every macro on its
+engine at once.
 
 Data flow in a lane
 -------------------
@@ -137,7 +143,25 @@ the lane's malformed counter, when any of these holds:
 
 A malformed grant leaves the bank free. The last two checks need the symbol
 plan and the TBS inputs, so the lane first takes the bank and frees it again
-when the plan shows them.
+when the plan shows them, 4 cycles after acceptance. The transport-block
+pipeline has no abort, though, and the lane accepts no further grant until the
+pipeline has run to its end. How long that takes depends on the branch of the
+TBS procedure that the dropped grant's values lead to. A grant that waits in
+the queue behind it is accepted this many cycles after the dropped grant's
+acceptance, by release:
+
+=============== ===== ================================================
+1.3 and 1.3.1   grade dropped grant
+=============== ===== ================================================
+36              38    ``N_info`` above 3824 and C = 1
+42              44    ``N_info`` of 3824 or less, which includes every
+                      grant that leaves no RE for data
+57              59    ``N_info`` above 3824 and C above 1
+=============== ===== ================================================
+
+An upstream that paces a lane's grants must count up to 57 cycles (59 in the
+grade) for a grant dropped on its plan, not the few cycles that the plan takes,
+or the grants behind it can meet a full queue.
 
 Symbol plan
 ^^^^^^^^^^^
@@ -360,9 +384,17 @@ strobe (``strobe_symbol`` 0) with slot s, in this order:
 When both banks are committed for slot s, the one committed first becomes active
 and the other is freed as passed at the next slot start.
 
-A slot start with nothing to swap in leaves the lane with no active bank. A
-commit in the same cycle as a slot-start strobe (the cycle in which the strobe is
-at the lane's input) counts as after it.
+A slot start with nothing to swap in leaves the lane with no active bank.
+
+The bank applies these rules two edges after the west port samples the strobe,
+behind the west strobe register and the register toward the lane. For a
+slot-start strobe sampled at edge t, a bank whose commit takes effect at edge
+t + 1 or earlier takes part in that slot start, and one committed at edge t + 2
+or later counts as committed after it. A grant that found its lane with an
+empty queue and a free bank is committed at the edge at which the link took it
+plus its commit time (see commit time below). For example, a grant for slot s
+taken at edge g is streamed in slot s when g plus its commit time is t + 1 or
+less, and at t + 2 or more it is freed as passed at the next slot start.
 
 Strobes and streaming
 ---------------------
@@ -377,6 +409,15 @@ active bank. When it has an active bank with that tag, the lane streams symbol
 ``strobe_symbol`` of that bank on its three buses. Otherwise its buses stay
 quiet for that strobe. An ignored slot-start strobe therefore silences the
 following symbols of the new slot instead of streaming the old slot's bank.
+
+Strobes need not follow the order of the slot. A strobe may name any symbol
+from 0 to 13 and any slot, skip symbols or slots, repeat a symbol or a slot
+start, or go back to an earlier symbol. Each accepted strobe is handled by the
+slot-start rules (banks and slots) and the code-block rule of the table below
+as they stand. The code blocks of a skipped symbol therefore go out with the
+next strobe of the slot whose symbol ends beyond their LLR offset, a code block
+that was sent once in the slot is not sent again, and a repeated slot-start
+strobe frees the bank that the first one made active.
 
 ============ ===================== ============================================
 bus          source                burst for symbol l
@@ -450,7 +491,11 @@ counter counts it, when its lane is not available or its queue is full.
 A lane is available when software has enabled it and it is not in BIST, and, for
 lanes 1 to 3, when their domain is on. A lane that stops being available has its
 queue flushed into the same counter. With an empty queue and a free bank, a
-grant is accepted by its lane 3 cycles after the link accepts it.
+grant is accepted by its lane 3 cycles after the link accepts it. Until then it
+holds a queue entry, which it gives up at the edge at which the queue takes the
+grant that the link took two edges after it. A lane that is idle with a free
+bank therefore keeps three grants that the link takes on consecutive edges, one
+in the lane and two in its queue, and drops a fourth.
 
 Commit time
 ^^^^^^^^^^^
@@ -525,10 +570,11 @@ clamps at D + 2, and the clock is gated and the state off at D + 3.
 
 Software raises VDD_SC through the PMIC before the power-up command and lowers
 it after the controller has reached off. A lane is idle when its queue is empty,
-no unit is writing and neither bank is committed or active. The lane registers
-of lanes 1 to 3 lose their values at power-down, so their enables read 0 after
-power-up and software writes the settings before it enables them again. Lane 0
-keeps its registers until a core reset, which clears every lane's enable.
+no unit is writing, neither bank is committed or active, and its BIST engine is
+not running. The lane registers of lanes 1 to 3 lose their values at
+power-down, so their enables read 0 after power-up and software writes the
+settings before it enables them again. Lane 0 keeps its registers until a core
+reset, which clears every lane's enable.
 
 Memory BIST
 -----------
@@ -580,12 +626,43 @@ cell instances and its 24 macros. The planned sizes of the sign-off limits (108,
 and 52,000 cells, twice the first estimates) stay as they are, and each level's
 synthesized netlist is below 40% of its planned size.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 with three function fixes, laid out anew at both
+levels at 952 ps as a drop-in replacement: the pins, the outline, the M8 and M9
+grid, the bumps and the register map are release 1.3's, and REVISION still
+reads 0x0103. Every count that this specification fixes at the ports is
+release 1.3's. Release 1.3 departs from this specification in the three cases
+below, which release 1.3.1 meets:
+
+- Banks and slots. When a bank had been freed as passed and filled again, a
+  commit while the other bank was committed could leave the refilled bank
+  named as the first committed, so the grant committed second streamed in the
+  slot. Each commit now names the other bank first whenever that bank is
+  committed.
+- Clocks and resets, grant link. A core reset that the first synchronizer
+  stage samples low at one edge only (a two-period pulse whose fall lands in
+  its setup window) gives a port reset and a logic reset of one cycle each.
+  ``grant_ready`` was high again at the edge at which the logic captures
+  reset, and a record taken there was lost. The link register now loads the
+  port reset, so ``grant_ready`` stays low at that edge.
+- Clocks and resets, register port. In the same case on ``rst_cfg_n``, an
+  acknowledge loaded at the edge that samples the port reset was taken by the
+  master at the edge at which the port logic captures reset. That edge now
+  clears the acknowledge, and a request still high after the reset is answered
+  as the interface specification's reset table says.
+
+The RTL's assertions no longer fire on a legal reset: each is off while a logic
+reset of one cycle or more lies anywhere in the cycles that it looks back on.
+The functional modes time the BIST selects (modes, above).
+
 The 1.2 GHz grade
 -----------------
 
-The 1.2 GHz grade is release 1.3 with ``clk_core`` at 833 ps (1.20 GHz), met at
-the slow corner (SS, 0.63 V, 100 C). It computes exactly what release 1.3
-computes and replaces it as a drop-in. The pins, the outline, the M8 and M9
+The 1.2 GHz grade is release 1.3.1 with ``clk_core`` at 833 ps (1.20 GHz), met
+at the slow corner (SS, 0.63 V, 100 C). It computes exactly what release 1.3.1
+computes and replaces release 1.3 and 1.3.1 as a drop-in. The pins, the outline, the M8 and M9
 grid, the bumps and the register map are release 1.3's, and REVISION still
 reads 0x0103. Both levels are laid out anew for the shorter period.
 
