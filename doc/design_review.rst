@@ -622,3 +622,49 @@ H5   CI took 2,056 s against an aim of 30 minutes.  medium   Nine cores for each
                                                              checks started as soon as their files
                                                              are written; no check dropped.
 ==== ============================================== ======== ========================================== ======================================
+
+Review of release 1.3.1
+-----------------------
+
+Release 1.3's RTL (with ECO 1 and ECO 2) and the grade's were simulated at
+their ports against the specification, and the constraints and the CI script
+were read against the requirements. Release 1.3.1 and the grade built on it
+mend what was found; the last two rows were met on the way, by the project's
+gating check and by partial sign-off runs (record of runs fix-layout-1 to -3).
+
+==== ============================================== ======== ========================================== ======================================
+#    finding                                        severity fix                                        covered by
+==== ============================================== ======== ========================================== ======================================
+F1   Two grants committed for one slot streamed in  serious  A commit while the other bank is           run ``bank_order``; ``make
+     the wrong order once a bank had been freed as           committed names that bank first.           fix-tests`` and ``fix-tests-before``
+     passed and filled again: the flag of the
+     first commit still named the refilled bank.
+F2   Assertions that look back over several cycles  medium   Each assertion is off while a logic reset  runs ``reset_write``, ``reset_burst``
+     fired across legal resets (``a_answer``,                of one cycle or more lies anywhere in its  and ``reset_late``
+     ``a_lane0_latency``, ``a_first_beats``,                 window; none is off for a run.
+     ``a_ldpc_header``, ``a_on_outputs``), which
+     stops a chip-level simulation.
+F3   Release 1.3's grant link took a record at the  serious  ``ready_reg`` loads the port reset, as in  run ``reset_late`` (first stage held
+     edge where the logic captures a one-cycle               the grade.                                 a cycle late); reset-skew bench on
+     reset (a two-period reset sampled at one                                                           the grade
+     edge).
+F4   Both builds' register port let the master take serious  ``ack_reg`` is cleared at an edge that     run ``reset_late``
+     an acknowledge at the edge where the port               samples the port reset.
+     logic captures a one-cycle reset.
+F5   Every sign-off mode held the BIST selects by   serious  The functional modes leave the selects     sign-off ``slack`` of all four
+     case analysis, so their paths into the                  free, in sign-off, flat timing and the     configurations; specification, modes
+     wrappers and the lane status were never                 hand-off constraints.
+     timed, though BIST starts while other lanes
+     stream.
+F6   CI judged no routed layout.                    medium   Steps ``routed_sc`` and ``routed_top``     CI record, CI 8
+                                                             run sign-off's placement, macros, grid,
+                                                             routing, slack, sdc, constrained and
+                                                             exceptions checks on each routed level.
+F7   With the selects free, synthesis gated the     medium   The address is kept ungated, as every      ``make fix-gating-check``,
+     BIST address through its reset.                         register whose reset has priority over     ``grade-gating-check``
+                                                             its enable.
+F8   The partition's scan enable tree broke the     medium   The partition's ECO stage repairs the      sign-off ``electrical``
+     0.32 ns slew limit (0.42 ns), since its flow            tree with ``scan_en`` free.
+     holds ``scan_en`` constant and recovery sized
+     its inverters down.
+==== ============================================== ======== ========================================== ======================================

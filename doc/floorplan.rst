@@ -263,7 +263,11 @@ top       11 to 17    clk_core   706 to 707
 
 The partition's chains reach the top's ``scan_out[9:0]`` through the clamps.
 ``scan_en`` is buffered into a tree by the repair after placement, and drives
-at most three pins directly.
+at most three pins directly. The partition's functional mode holds ``scan_en``
+at 0, so the routed database's cell recovery takes the tree for a constant and
+may size its inverters down below the slew limit. In release 1.3.1 and the
+1.2 GHz grade the partition's ECO stage therefore repairs the tree's slew and
+load once more with ``scan_en`` free, for design rules only.
 
 Power grid
 ----------
