@@ -17,20 +17,36 @@ rxcfg,timed_endpoints,45477
 rxcfg,wire_length_um,243248
 rxcfg-1200,bench_commit_cycles,265
 rxcfg-1200,bench_strobe_latency_cycles,8
-rxcfg-1200,cell_area_um2,4392.82
+rxcfg-1200,cell_area_um2,4386.54
 rxcfg-1200,core_area_um2,34749.2
 rxcfg-1200,die_area_um2,35609.3
 rxcfg-1200,die_aspect_ratio,2.00162
 rxcfg-1200,excepted_endpoints,2858
-rxcfg-1200,exceptions,22
-rxcfg-1200,hold_slack_ns,0.01438
+rxcfg-1200,exceptions,20
+rxcfg-1200,hold_slack_ns,0.015911
 rxcfg-1200,max_delays_ns,0.833
 rxcfg-1200,period_ns,0.833
-rxcfg-1200,power_mw,47.6213
-rxcfg-1200,setup_slack_ns,0.018114
-rxcfg-1200,synth_cells,18345
-rxcfg-1200,timed_endpoints,46973
-rxcfg-1200,wire_length_um,243867
+rxcfg-1200,power_mw,47.2245
+rxcfg-1200,setup_slack_ns,0.034003
+rxcfg-1200,synth_cells,18214
+rxcfg-1200,timed_endpoints,47047
+rxcfg-1200,wire_length_um,243498
+rxcfg-131,bench_commit_cycles,265
+rxcfg-131,bench_strobe_latency_cycles,8
+rxcfg-131,cell_area_um2,4397.74
+rxcfg-131,core_area_um2,34749.2
+rxcfg-131,die_area_um2,35609.3
+rxcfg-131,die_aspect_ratio,2.00162
+rxcfg-131,excepted_endpoints,2202
+rxcfg-131,exceptions,14
+rxcfg-131,hold_slack_ns,0.014998
+rxcfg-131,max_delays_ns,0.952
+rxcfg-131,period_ns,0.952
+rxcfg-131,power_mw,44.6404
+rxcfg-131,setup_slack_ns,0.024898
+rxcfg-131,synth_cells,17517
+rxcfg-131,timed_endpoints,45824
+rxcfg-131,wire_length_um,259697
 rxcfg-eco1,bench_commit_cycles,265
 rxcfg-eco1,bench_strobe_latency_cycles,8
 rxcfg-eco1,cell_area_um2,4419.5
@@ -95,18 +111,32 @@ rxcfg_sc,timed_endpoints,59382
 rxcfg_sc,wire_length_um,392137
 rxcfg_sc-1200,bench_commit_cycles,265
 rxcfg_sc-1200,bench_strobe_latency_cycles,8
-rxcfg_sc-1200,cell_area_um2,7159.95
+rxcfg_sc-1200,cell_area_um2,6942.89
 rxcfg_sc-1200,core_area_um2,20720.2
 rxcfg_sc-1200,die_area_um2,21362.4
 rxcfg_sc-1200,excepted_endpoints,0
-rxcfg_sc-1200,exceptions,5
-rxcfg_sc-1200,hold_slack_ns,0.014355
+rxcfg_sc-1200,exceptions,4
+rxcfg_sc-1200,hold_slack_ns,0.015403
 rxcfg_sc-1200,period_ns,0.833
-rxcfg_sc-1200,power_mw,32.3488
-rxcfg_sc-1200,setup_slack_ns,0.028394
-rxcfg_sc-1200,synth_cells,36811
-rxcfg_sc-1200,timed_endpoints,62262
-rxcfg_sc-1200,wire_length_um,398060
+rxcfg_sc-1200,power_mw,31.9533
+rxcfg_sc-1200,setup_slack_ns,0.026595
+rxcfg_sc-1200,synth_cells,34995
+rxcfg_sc-1200,timed_endpoints,61924
+rxcfg_sc-1200,wire_length_um,388779
+rxcfg_sc-131,bench_commit_cycles,265
+rxcfg_sc-131,bench_strobe_latency_cycles,8
+rxcfg_sc-131,cell_area_um2,6885.54
+rxcfg_sc-131,core_area_um2,20720.2
+rxcfg_sc-131,die_area_um2,21362.4
+rxcfg_sc-131,excepted_endpoints,0
+rxcfg_sc-131,exceptions,4
+rxcfg_sc-131,hold_slack_ns,0.011835
+rxcfg_sc-131,period_ns,0.952
+rxcfg_sc-131,power_mw,30.761
+rxcfg_sc-131,setup_slack_ns,0.034617
+rxcfg_sc-131,synth_cells,33422
+rxcfg_sc-131,timed_endpoints,60262
+rxcfg_sc-131,wire_length_um,389027
 rxcfg_sc-eco1,bench_commit_cycles,265
 rxcfg_sc-eco1,bench_strobe_latency_cycles,8
 rxcfg_sc-eco1,cell_area_um2,7099.92

@@ -175,6 +175,11 @@ check_figures() {
   grep -h -E 'PASS|FAIL|: (pass|fail)' "$1" | tail -n 6
 }
 
+fix_tests_figures() {
+  grep -h -E '^fix-tests(-before)?: the ' "$1"
+  test "$(grep -c -E '^fix-tests(-before)?: the ' "$1")" -eq 2
+}
+
 targets_figures() {
   grep -E '^(pass|MISS)|check_targets:' "$1"
   grep -q 'check_targets: PASS' "$1"
@@ -281,7 +286,7 @@ if [ "$release" = grade ]; then
   # the unfixed sources that each new test must fail on
   step refusal_window check_figures "$make" grade-bridge-window grade-bridge-window-release
   step reset_skew check_figures "$make" grade-reset-skew grade-reset-skew-bad
-  step fix_tests check_figures "$make" fix-tests fix-tests-before
+  step fix_tests fix_tests_figures "$make" fix-tests fix-tests-before
 else
   build_checks "" "$layouts"
 fi
