@@ -782,17 +782,16 @@ grade's layouts (run records Grade layout 1 and 2):
   earlier, early leaves later, a round kept only if the spread narrows while
   setup and hold hold), after release 1.2's own evening at the top.
 
-On the final layouts the registers' arrivals spread over 14 ps at both corners
-in the partition and 18 and 14 ps at the top's slow and fast corners, within
-the bound of 20 ps, and the partition's registers arrive within 2 ps of the
-top's mean (run ``make-signoff-9``, whose top was laid out again with the
-grant link's reset fix; ``make-signoff-8`` read 18 and 19 ps at the top, 5
-ps).
+On the final layouts of the grade built on release 1.3.1 the registers'
+arrivals spread over 16 ps at both corners in the partition and 15 ps at both
+of the top's, within the bound of 20 ps, and the partition's registers arrive
+within 5 ps of the top's mean (run ``make-signoff-10``). Release 1.3.1 at
+952 ps keeps release 1.2's flow and floorplan and reads 17/17 ps and 15/11 ps.
 
 The 640 spare gates are placed again on the same 25 um grid by the routed
 database's stage, 360 in 36 clusters in the partition and 280 in 28 at the
-top. SLVT takes 9.0% of the partition's cells and 3.7% of the top's, against
-25%.
+top. SLVT takes 8.1% of the grade's partition cells and 4.6% of its top's
+(5.6% and 3.7% in release 1.3.1), against 25%.
 
 .. image:: images/rxcfg_1200_merged.png
 

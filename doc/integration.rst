@@ -36,6 +36,11 @@ What changes for the chip:
   free (specification, modes), so chip-level timing also sees the paths from
   each select into its lane's macros and status, which release 1.3's
   constraints held constant.
+- The power on the workload at 1.05 GHz: 30.76 mW for the partition and
+  44.64 mW for the block, against goals of 33.5 and 48.0 mW, and drops of
+  VDD_AO 0.85%, VDD_SC 0.74% at the top and 0.13% in the partition, VSS 0.80%
+  and 0.15% (run ``make-signoff-10``). These rest on the memories' typical
+  views and are estimates.
 
 The 1.2 GHz grade
 -----------------
@@ -87,11 +92,11 @@ What changes for the chip:
   ``rst_core_n`` a cycle apart (``make grade-reset-skew``).
 - The scan chains keep their ports, clocks and domains, and their lengths
   follow from the grade's flip-flop counts (see Test).
-- The power on the workload at 1.2 GHz: 32.35 mW for the partition and
-  47.62 mW for the block, against goals of 35.5 and 51.1 mW (specification,
-  the 1.2 GHz grade; run ``make-signoff-9``).
-  The drops at the workload are VDD_AO 1.00%, VDD_SC 0.78% at the top and
-  0.18% in the partition, VSS 0.84% and 0.20%. These rest on the memories'
+- The power on the workload at 1.2 GHz: 31.95 mW for the partition and
+  47.23 mW for the block, against goals of 35.5 and 51.1 mW (specification,
+  the 1.2 GHz grade; run ``make-signoff-10``).
+  The drops at the workload are VDD_AO 1.04%, VDD_SC 0.77% at the top and
+  0.15% in the partition, VSS 0.83% and 0.14%. These rest on the memories'
   typical views and are estimates, as for release 1.3.
 
 Release 1.3 is still built and signed off by ``make signoff-1.3``, and

@@ -18,12 +18,22 @@ estimate.
      - ``clk_core``
      - signed off by (run, commit)
      - GDS hashes, and how to sign off again
-   * - 1.2 GHz grade
+   * - 1.2 GHz grade of release 1.3.1
+     - release 1.3.1 at 833 ps, both levels laid out anew
+     - 833 ps
+     - ``make-signoff-10`` of ``b2a823b``
+     - ``runs/grade_layout_13.gds.sha256``, ``make signoff``
+   * - 1.3.1
+     - release 1.3 with three function fixes, both levels laid out anew
+     - 952 ps
+     - ``make-signoff-10`` of ``b2a823b``
+     - ``runs/fix_layout_3.gds.sha256``, ``make signoff``
+   * - 1.2 GHz grade of release 1.3
      - release 1.3 at 833 ps, both levels laid out anew
      - 833 ps
      - ``make-signoff-9`` of ``e7c27b7``
-     - ``runs/grade_layout_11.gds.sha256`` (commit ``e7c27b7``),
-       ``make signoff``
+     - ``runs/grade_layout_11.gds.sha256``; ``make signoff`` at commit
+       ``bbc4dca``
    * - 1.3
      - ECO 2, metal only, on release 1.2
      - 952 ps
@@ -55,6 +65,96 @@ estimate.
 The records of every run named here are in the run table and the records
 beside it.
 
+
+Release 1.3.1 and its 1.2 GHz grade
+-----------------------------------
+
+Release 1.3.1 is release 1.3 with three function fixes, and the 1.2 GHz grade
+is now built on it (``eco/fix/rtl.patch`` under ``eco/grade/rtl.patch``). Both
+are drop-ins for release 1.3: the same pins, pin order, outline, M8 and M9
+grid, bumps and register map (REVISION reads 0x0103), and every count that
+the specification fixes at the ports unchanged. The fixes (specification,
+release 1.3.1; design review, F1 to F4):
+
+- Same-slot order: a commit while the other bank is committed names that
+  bank first, so the grant committed first streams also after a bank was
+  freed as passed and filled again.
+- The grant link's ``ready_reg`` loads the port reset (as the grade's did),
+  and the register port clears a pending acknowledge at an edge that samples
+  its port reset, so neither completes a transfer at the edge where a
+  one-cycle logic reset is captured.
+- Every RTL assertion is off while a logic reset of one cycle or more lies in
+  its window, so none fires on a legal reset.
+
+The functional modes of both builds leave the BIST selects free, so their
+paths into the wrappers and the lane status are timed at sign-off, in flat
+timing and in the hand-off constraints. With the selects free, synthesis gated
+the BIST address through its reset, which the gating check refused, and the
+partition's scan enable tree broke the slew limit after cell recovery; the
+address is kept ungated and the partition's ECO stage repairs the tree (runs
+fix-layout-1 to -3, grade-layout-12 and -13). Both builds were laid out anew at
+both levels with the floorplan of release 1.3.
+
+Run ``make-signoff-10``, ``make signoff RECORD=1`` on a fresh clone of
+``b2a823b`` with an empty build folder and an empty home, rebuilt releases 1.1
+to 1.3 to their hashes and both builds to those of their working-build
+layouts, and gave SIGNOFF PASS on all four configurations, with every project
+check of both builds passing. Its last step, the fix tests, passed its make
+but failed its summary, which looked for a line that the rules do not print;
+the summary is mended in ``1cc98bf`` and the rules passed again in the same
+build (record Make signoff, run 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - target
+     - release 1.3.1 (952 ps)
+     - grade (833 ps)
+   * - setup at SS, every mode, partition / top
+     - +34.6 / +24.9 ps
+     - +26.6 / +34.0 ps
+   * - hold at FF with 8 ps uncertainty
+     - +11.8 / +15.0 ps
+     - +15.4 / +15.9 ps
+   * - flat timing across the hierarchy
+     - +18.4 ps setup, +16.0 ps hold, 0 failing
+     - +20.2 ps setup, +16.0 ps hold, 0 failing
+   * - power on the workload (goals 33.5 / 48.0 and 35.5 / 51.1 mW)
+     - 30.761 / 44.640 mW
+     - 31.953 / 47.225 mW
+   * - static drop at the workload (1.9% top, 0.5% partition)
+     - VDD_AO 0.85%, VDD_SC 0.74% + 0.13%, VSS 0.80% + 0.15%
+     - VDD_AO 1.04%, VDD_SC 0.77% + 0.15%, VSS 0.83% + 0.14%
+   * - register skew within 20 ps (slow / fast)
+     - 17/17 ps partition, 15/11 ps top
+     - 16/16 ps partition, 15/15 ps top
+   * - SLVT at most 25%
+     - 5.6%, 3.7%
+     - 8.1%, 4.6%
+   * - strobe to first east word; full-band commit
+     - 8 cycles; 265 cycles
+     - 8 cycles; 265 cycles
+   * - the fixes' tests fail before and pass after
+     - 4 of 4
+     - 4 of 4
+   * - function, equivalence, scan, clamp, BIST, hand-off
+     - bench, gatesim and equivalence pass; 18 chains, 14,029 flip-flops;
+       25,482 clamp cycles clean; BIST with the planted fault passes; 23 of
+       23 views with the clamp check
+     - the same; 14,479 flip-flops
+   * - drop-in: ports, pins, pin order, outline, M8 and M9 of release 1.3
+     - 6 of 6 frozen items
+     - 6 of 6
+   * - mutants, 26 of 30 and 14 of 20 a level
+     - 27/30, 19/20 partition; 26/30, 20/20 top
+     - 28/30, 19/20 partition; 26/30, 19/20 top
+
+Open: both tops catch exactly 26 of 30 mutants; two partition survivors are
+not analysed (``hdr_we`` in both builds, ``leading_one`` in release 1.3.1);
+``bank_order`` runs on lane 0 only; ``reset_late`` is not a sign-off run; a
+whole ``make signoff`` of ``1cc98bf`` was not run. Release 1.3.1 keeps
+release 1.3's refusal window (the link below 0.116 ns).
 
 The 1.2 GHz grade of release 1.3
 --------------------------------
@@ -208,7 +308,7 @@ Closed
   ``f599d86``), and, after the grant link's reset fix, from the working
   build's run ``grade-layout-11`` (``runs/grade_layout_11.gds.sha256``,
   commit ``e7c27b7``), to which ``make-signoff-9`` rebuilt them byte for
-  byte and which ``make signoff`` holds the grade to.
+  byte and which ``make signoff`` held the grade to until commit ``bbc4dca``.
 - The grant link across a core reset with its two reset synchronizers a
   cycle apart (design review, N3 and H1): the reset-skew bench failed on two
   two-cycle cases (run ``reset-skew-1``), the link register now loads the
@@ -272,16 +372,15 @@ Open
 Rebuilding and signing off
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make signoff`` builds release 1.1's layouts and holds their four GDS files
-to ``make-signoff-3``'s, release 1.2's two to ``make-signoff-4``'s and
-release 1.3's two to ``make-signoff-7``'s, byte for byte, before it lays out
-the grade. It then holds the grade's two GDS files to ``grade-layout-11``'s,
-signs off ``rxcfg_sc-1200`` and ``rxcfg-1200`` and runs the refusal-window,
-reset-skew,
-equivalence, floorplan, supply, gating, scan, netlist, flat timing, targets
-and hand-off checks on the grade's netlists, with a summary in
-``build/signoff_summary.txt``. It passes only on SIGNOFF PASS at both
-levels.
+Up to commit ``bbc4dca``, ``make signoff`` built release 1.1's layouts and
+held their four GDS files to ``make-signoff-3``'s, release 1.2's two to
+``make-signoff-4``'s and release 1.3's two to ``make-signoff-7``'s, byte for
+byte, before it laid out the grade. It then held the grade's two GDS files
+to ``grade-layout-11``'s, signed off ``rxcfg_sc-1200`` and ``rxcfg-1200`` and
+ran the refusal-window, reset-skew, equivalence, floorplan, supply, gating,
+scan, netlist, flat timing, targets and hand-off checks on the grade's
+netlists, with a summary in ``build/signoff_summary.txt``. From release 1.3.1
+on it also lays out release 1.3.1 and signs off its two configurations.
 
 .. list-table::
    :header-rows: 1

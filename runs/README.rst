@@ -125,4 +125,21 @@ make-signoff-9               both      make signoff,    +0.018    0         +0.0
                                        grade, PASS
 ci-7                         both      CI, 18 of 18,    n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
                                        955 s
+fix-layout-1                 both      final            +0.032    0         +0.017    0          0        n/a          ``fix_layout_1.rst``
+                                       gating fails
+fix-layout-2                 both      final, slew      +0.020    0         +0.013    0          0        n/a          ``fix_layout_1.rst``
+                                       fails at
+                                       sign-off
+grade-layout-12              both      final, slew      +0.020    0         +0.016    0          0        n/a          ``fix_layout_1.rst``
+                                       fails at
+                                       sign-off
+fix-layout-3                 both      final, partial   +0.018    0         +0.016    0          0        n/a          ``fix_layout_1.rst``
+                                       sign-off PASS
+grade-layout-13              both      final, partial   +0.020    0         +0.016    0          0        n/a          ``fix_layout_1.rst``
+                                       sign-off PASS
+fix-tests-1                  rxcfg     RTL simulation,  n/a       n/a       n/a       n/a        n/a      n/a          ``fix_tests_1.rst``
+                                       4 fail before,
+                                       4 pass after
+make-signoff-10              both      make signoff,    +0.025    0         +0.012    0          0        n/a          ``make_signoff.rst``
+                                       4 SIGNOFF PASS
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

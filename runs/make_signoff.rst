@@ -455,3 +455,77 @@ Flat timing reads the worst setup at +6.0 ps, 20.9 ps below ``make-signoff-8``
 and 12.1 ps below the top's own sign-off. ``lock`` is not applicable in a
 clone with no locked files beside it; ``signoff lock`` passes in the working
 build.
+
+Run 10: release 1.3.1 and the grade built on it from a clean checkout
+---------------------------------------------------------------------
+
+Run ``make-signoff-10`` was ``make signoff RECORD=1`` on a fresh clone of
+commit ``b2a823b``, with an empty build folder and an empty home, on an
+otherwise idle machine. It started at 00:14:45 and its summary was written at
+02:42:47 UTC, 148 minutes. Every step passed but the last, whose make passed
+and whose summary failed::
+
+  PASS layout (232 s), eco_layout (73 s), lp_layout (187 s), eco2_layout (197 s)
+  PASS release_1.1_gds, release_1.2_gds, release_1.3_gds (8 files: OK)
+  PASS fix_layout (202 s)
+      rxcfg_sc: slow setup WNS ns 0.030, fast hold WNS ns 0.017, share SL 0.056
+      rxcfg: slow setup WNS ns 0.018, fast hold WNS ns 0.016, share SL 0.037
+  PASS grade_layout (197 s)
+      rxcfg_sc: slow setup WNS ns 0.020, fast hold WNS ns 0.016, share SL 0.081
+      rxcfg: slow setup WNS ns 0.032, fast hold WNS ns 0.017, share SL 0.046
+  PASS fix_gds, grade_gds (4 files: OK)
+  PASS signoff_rxcfg_sc_131 (1812 s)
+      SIGNOFF PASS rxcfg_sc-131: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+  PASS signoff_rxcfg_131 (1853 s)
+      SIGNOFF PASS rxcfg-131: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+  PASS signoff_rxcfg_sc_1200 (1768 s)
+      SIGNOFF PASS rxcfg_sc-1200: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+  PASS signoff_rxcfg_1200 (1861 s)
+      SIGNOFF PASS rxcfg-1200: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+  PASS fix_ and grade_ equivalence (EQUIVALENT at both levels), layout_check,
+       supply_check, gating_check, scan_sim (18 chains; 14,029 and 14,479
+       flip-flops), netsim (reset_x, clamp_x after 25482 core cycles, bist,
+       bist_fault), flat_timing, targets (8 of 8 each), handoff (23 of 23
+       views, clamp check PASS each)
+  PASS refusal_window (0 s), reset_skew (5 s)
+  FAIL fix_tests (9 s), log build/signoff_logs/fix_tests.log
+  make signoff: FAIL, 1 step(s) failed
+
+The step's log ends with both rules' closing lines, ``fix-tests: the 4 tests
+pass on release 1.3.1 and on the grade`` and ``fix-tests-before: the 4 tests
+failed as expected on release 1.3 and on the grade as released``, and make
+exited 0. The summary function that the step used looks for ``PASS`` or
+``FAIL``, which neither rule prints, so it found no line and failed the step.
+Commit ``1cc98bf`` gives the step a summary function of its own that wants
+both closing lines and fails on a log without them. The rules were run again
+in the same clean build (``make fix-tests fix-tests-before``, exit 0) and the
+new function read both lines from that log. No other step was run again; a
+whole ``make signoff`` of ``1cc98bf`` was not run, for lack of time.
+
+``RECORD=1`` wrote the rows of the four configurations in
+``runs/signoff.csv``, which commit ``1cc98bf`` holds, so ``record`` was not
+applicable in this run and compares from the next run on. ``lock`` is not
+applicable in a clone with no locked files beside it; ``signoff lock`` passes
+in the working build. The four GDS files of release 1.3.1 and the grade equal
+those of runs ``fix-layout-3`` and ``grade-layout-13`` in the working build.
+
+============================== =============== =============== =============== ===============
+figure (sign-off)              rxcfg_sc-131    rxcfg-131       rxcfg_sc-1200   rxcfg-1200
+============================== =============== =============== =============== ===============
+setup slack, SS, every mode    +34.6 ps        +24.9 ps        +26.6 ps        +34.0 ps
+hold slack, FF                 +11.8 ps        +15.0 ps        +15.4 ps        +15.9 ps
+power on the workload          30.761 mW       44.640 mW       31.953 mW       47.225 mW
+power goal                     33.5 mW         48.0 mW         35.5 mW         51.1 mW
+static drop, worst rail        VSS 0.153%      VDD_AO 0.846%   VDD_SC 0.147%   VDD_AO 1.036%
+                                               VDD_SC 0.739%                   VDD_SC 0.767%
+                                               VSS 0.795%                      VSS 0.833%
+mutants, all / control         27/30, 19/20    26/30, 20/20    28/30, 19/20    26/30, 19/20
+synthesized cells              33,422          17,517          34,995          18,214
+placed cells                   45,305          34,193          45,390          33,278
+============================== =============== =============== =============== ===============
+
+Flat timing across the hierarchy read +18.4 ps setup and +16.0 ps hold in
+release 1.3.1 and +20.2 ps and +16.0 ps in the grade, with 0 paths failing in
+any mode. The register spread is 17/17 ps (partition) and 15/11 ps (top) in
+release 1.3.1 and 16/16 ps and 15/15 ps in the grade (slow/fast), and the
+partition's registers arrive within 6 ps of the top's mean in both.
