@@ -142,4 +142,6 @@ fix-tests-1                  rxcfg     RTL simulation,  n/a       n/a       n/a 
                                        4 pass after
 make-signoff-10              both      make signoff,    +0.025    0         +0.012    0          0        n/a          ``make_signoff.rst``
                                        4 SIGNOFF PASS
+ci-8                         both      CI, 20 of 20,    n/a       n/a       n/a       n/a        n/a      n/a          ``ci_1.rst``
+                                       1,705 s
 ============================ ========= ================ ========= ========= ========= ========== ======== ============ ======================

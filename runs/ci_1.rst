@@ -391,3 +391,45 @@ The longest step is again the top's function run. The run is 181 s shorter
 than ``ci-6`` with the same thread counts; every step was shorter, which
 points at the machine rather than the script, and was not looked into
 further.
+
+CI 8: release 1.3.1's fixes, and sign-off's checks on each routed level
+------------------------------------------------------------------------
+
+CI gained two steps, ``routed_sc`` and ``routed_top``: each runs sign-off's
+``placement``, ``macros``, ``grid``, ``routing``, ``slack``, ``sdc``,
+``constrained`` and ``exceptions`` checks (two jobs) on its routed level of
+the grade as soon as that level's GDS is written, so an illegal macro, an
+unconnected supply, an unrouted net, a router violation, negative slack in any
+mode or corner, an unconstrained endpoint or an exception that matches nothing
+fails CI unless ``signoff/pending`` lists it. Step ``refusal_window`` also runs
+``make fix-tests fix-tests-before``.
+
+Run ``ci-8`` was ``CI=true bash .ci/run`` on a fresh clone of commit
+``1cc98bf`` with an empty build folder, on an otherwise idle machine. It
+passed 20 of 20 steps in 1,705 s, against the aim of 30 minutes (1,800 s)::
+
+  PASS sources (6 s)           PASS layout_top (276 s)
+  PASS model (16 s)            PASS floorplan (5 s)
+  PASS refusal_window (28 s)   PASS scan (6 s)
+  PASS synth (30 s)            PASS floorplan_bad_input (9 s)
+  PASS gating (14 s)           PASS equivalence (23 s)
+  PASS early_synth_sc (184 s)  PASS early_place_sc (448 s)
+  PASS layout_sc (199 s)       PASS early_place_top (365 s)
+  PASS early_synth_top (147 s) PASS function_sc (927 s)
+  PASS supply (1 s)            PASS function_top (1088 s)
+  PASS routed_sc (1315 s)      PASS routed_top (1178 s)
+  CI took 1705 s
+  20 passed, 0 failed
+
+Both routed runs passed their eight checks (the partition's slack 54 of 54,
+the top's 72 of 72). The partition's routed run is now the longest step, and
+its constraint checks take the last 550 s of it; together with the routed
+runs, CI is 750 s longer than ``ci-7``. The grade's GDS of both levels
+matched the hashes of ``grade-layout-13``, the draws gave 28 of 30 and 19 of
+20 at the partition and 26 of 30 and 19 of 20 at the top, as in
+``make-signoff-10``, and the fix tests passed on both fixed builds and failed
+as required on the unfixed ones. The routed runs leave out ``electrical``,
+which the requirements' list for CI does not name; it was sign-off's
+``electrical`` that found the scan enable tree's slew, so CI would not see a
+return of that fault, and ``make signoff`` does. CI lays out the grade only;
+release 1.3.1's layouts are built and signed off by ``make signoff``.

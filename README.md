@@ -7,67 +7,91 @@ and a resource-element map of the slot, commits the results per slot into
 ping-pong banks, and streams the active bank east to the demapper, the
 descrambler and the LDPC decoder on every symbol strobe. It is built in ASAP7
 with 24 SRAM macros. Lanes 1 to 3 form a hardened partition on the switched
-rail VDD_SC, and the rest of the block stays on VDD_AO. Release 1.3 runs at
-1.05 GHz. The 1.2 GHz grade is release 1.3 with a few long paths cut by a
-register, laid out anew at both levels as a drop-in with the same pins,
-outline, bumps and register map.
+rail VDD_SC, and the rest of the block stays on VDD_AO.
 
-Every count that the specification fixes at the ports stays release 1.3's (8 cycles from strobe to the first east word, `reg_ack` two cycles after `reg_valid`, 3 cycles from the link to an idle lane). A lane commits a grant up to 7 cycles later, within the 412-cycle commit bound, and takes a queued grant as much later as the grant ahead of it finished; testbench runs at 833 ps moved lane acceptances by 0 to 5 cycles with identical port traces (record `port-cycles-1`).
+Two builds are current, both drop-in replacements of release 1.3 with its pins,
+outline, grid, bumps and register map (REVISION reads 0x0103):
 
-![Merged layout of the 1.2 GHz grade: lane 0's column in the west, the partition's three lanes in the middle, the east strip and the south band; memories outlined](doc/images/rxcfg_1200_merged.png)
+- Release 1.3.1 runs at 1.05 GHz. It is release 1.3 with three function fixes
+  (same-slot commit order, the grant link and the register port across a
+  one-cycle logic reset, and RTL assertions that fired on legal resets), laid
+  out anew at both levels.
+- The 1.2 GHz grade is release 1.3.1 with a few long paths cut by a register,
+  laid out anew at both levels.
+
+Every count that the specification fixes at the ports is release 1.3's in both
+(8 cycles from strobe to the first east word, `reg_ack` two cycles after
+`reg_valid`, 3 cycles from the link to an idle lane). In the grade a lane
+commits a grant up to 7 cycles later, within the 412-cycle commit bound, and
+takes a queued grant as much later as the grant ahead of it finished (record
+`port-cycles-1`).
+
+![Merged layout of release 1.3.1: lane 0's column in the west, the partition's three lanes in the middle, the east strip and the south band; memories outlined](doc/images/rxcfg_131_merged.png)
+
+The grade's merged layout is [doc/images/rxcfg_1200_merged.png](doc/images/rxcfg_1200_merged.png).
 
 ## Targets and results
 
-Each column comes from a clean `make signoff` on a fresh clone with an empty
-build folder and an empty home. Release 1.3's run was repeated to the last
-digit by `make-signoff-7`. The grade's run `make-signoff-9` rebuilt releases
-1.1 to 1.3 to their hashes and the grade to those of its working build (run
-`grade-layout-11`). Commits after `e7c27b7` change only documents and
-records. Power and drop rest on the memories' typical views and are
-estimates.
+Both columns come from one clean `make signoff` (run `make-signoff-10`) on a
+fresh clone of `b2a823b`, with an empty build folder and an empty home. It rebuilt
+release 1.3 to its hashes, laid out release 1.3.1 and the grade to the hashes
+of their working-build layouts (runs `fix-layout-3` and `grade-layout-13`),
+and signed off all four configurations. Commits after `b2a823b` change
+documents and records, and the summary of `make signoff`'s last step
+(`1cc98bf`). Power and drop rest on the memories' typical views and
+are estimates.
 
-| target | release 1.3, 1.05 GHz (`make-signoff-5` of `e5ef4c4`) | 1.2 GHz grade (`make-signoff-9` of `e7c27b7`) |
+| target | release 1.3.1, 1.05 GHz | 1.2 GHz grade |
 |---|---|---|
-| `clk_core` at SS, 0.63 V, 100 C, every mode (setup, partition / top) | 952 ps: +35.8 / +32.6 ps | 833 ps: +28.4 / +18.1 ps |
-| Hold at FF with 8 ps uncertainty | +16.5 / +17.5 ps | +14.4 / +14.4 ps |
-| Flat timing across the hierarchy | +12.4 ps setup, +17.2 ps hold | +6.0 ps setup, +15.1 ps hold, 0 failing |
-| Power on the workload within 33.5 / 48.0 mW (1.05 GHz) or 35.5 / 51.1 mW (1.2 GHz) | 30.455 / 44.407 mW | 32.349 / 47.621 mW |
-| Static IR drop per rail within 1.9% (top) and 0.5% (partition) at the workload's peak, which sums to 3% at 1.25 times the workload | at the workload VDD_AO 0.88%, VDD_SC 0.73% + 0.12% | at the workload VDD_AO 1.00%, VDD_SC 0.78% + 0.18%, VSS 0.84% + 0.20%; at 1.25 times 1.25%, 1.20%, 1.30% |
-| Register skew within 20 ps (slow / fast) | partition 16/14 ps, top 17/20 ps | partition 14/14 ps, top 18/14 ps |
-| SLVT at most 25% of cells (partition, top) | 5.9%, 3.2% | 9.0%, 3.7% |
+| `clk_core` at SS, 0.63 V, 100 C, every mode (setup, partition / top) | 952 ps: +34.6 / +24.9 ps | 833 ps: +26.6 / +34.0 ps |
+| Hold at FF with 8 ps uncertainty | +11.8 / +15.0 ps | +15.4 / +15.9 ps |
+| Flat timing across the hierarchy | +18.4 ps setup, +16.0 ps hold, 0 failing | +20.2 ps setup, +16.0 ps hold, 0 failing |
+| Power on the workload within 33.5 / 48.0 mW (1.05 GHz) or 35.5 / 51.1 mW (1.2 GHz) | 30.761 / 44.640 mW | 31.953 / 47.225 mW |
+| Static IR drop per rail within 1.9% (top) and 0.5% (partition) at the workload's peak | VDD_AO 0.85%, VDD_SC 0.74% + 0.13%, VSS 0.80% + 0.15% | VDD_AO 1.04%, VDD_SC 0.77% + 0.15%, VSS 0.83% + 0.14% |
+| Register skew within 20 ps (slow / fast) | partition 17/17 ps, top 15/11 ps | partition 16/16 ps, top 15/15 ps |
+| SLVT at most 25% of cells (partition, top) | 5.6%, 3.7% | 8.1%, 4.6% |
 | Strobe to first east word at most 8 cycles; full-band commit within 412 | 8; 265 | 8; 265 |
-| Function and register map; final netlists equal to the RTL | bit 58 and REVISION 0x0103 (`first_cb`) pass; equivalent | release 1.3's bench and vectors pass; equivalent |
-| Layout kept: metal-only ECO (1.3), drop-in for 1.3 (grade) | 16 of 16 frozen items, 0 cells added or moved, 57 / 91 nets rerouted (limits 150 / 100) | 6 of 6 frozen items against release 1.3's final DEF |
+| Function and register map; final netlists equal to the RTL | release 1.3's bench and vectors pass on the RTL and netlists, with three of the four fix tests (the fourth runs in `make fix-tests`); equivalent | the same |
+| The fixes: each new test fails on the unfixed RTL and passes on the fixed | 4 of 4 (`make fix-tests fix-tests-before`) | 4 of 4 |
+| BIST selects timed in the functional modes, in sign-off and the hand-off constraints | yes | yes |
+| Drop-in for release 1.3: ports, pins, pin order, outline, M8 and M9 | 6 of 6 frozen items against release 1.3's final top | 6 of 6 |
 | Register port's refusal window for the clock | 9 cycles (see open items) | 12 cycles; the bench refuses the review's write |
-| A core reset alone in mid-traffic on the grant link, its two synchronizers a cycle apart | not tested; a two-cycle case fails (see open items) | 18 of 18 cases (`make grade-reset-skew`) |
 | Clamp run of 20,000 cycles with VDD_SC unknown; BIST with the planted fault | 25,482 cycles clean; passes | 25,482 cycles clean; passes |
-| Scan chains; hand-off views with the clamp check | 18 chains; 23 of 23 | 18 chains, 14,479 flip-flops; 23 of 23 |
-| Mutants caught, 26 of 30 and 14 of 20 a level | 27/30, 19/20 partition; 26/30, 20/20 top | 28/30, 19/20 partition; 27/30, 19/20 top |
+| Scan chains; hand-off views with the clamp check | 18 chains, 14,029 flip-flops; 23 of 23 | 18 chains, 14,479 flip-flops; 23 of 23 |
+| Mutants caught, 26 of 30 and 14 of 20 a level | 27/30, 19/20 partition; 26/30, 20/20 top | 28/30, 19/20 partition; 26/30, 19/20 top |
 
 The [Release history](doc/release_history.rst) gives every target of each
 release with its run.
 
 ## Closed and open
 
-Closed: every release is signed off from a clean checkout with SIGNOFF PASS at
-both levels and every project check passing (the grade by `make-signoff-9`,
-release 1.3 by `make-signoff-5` to `-7`, release 1.2 by `make-signoff-4`,
-release 1.1 by `make-signoff-3`, release 1.0 by `make-signoff-2`). The grade's
-grant link takes no record while the logic behind it captures reset, also
-with its two reset synchronizers a cycle apart (fixed after the reset-skew
-bench found a two-cycle case). CI passes 18 of 18 steps on the grade in
-955 s on a fresh clone of `7552730` (run `ci-7`; 1,136 s in `ci-6` of
-`f599d86`), against the aim of 30 minutes.
+Closed: release 1.3.1 and the grade built on it, each from a clean checkout
+(`make-signoff-10` of `b2a823b`), with SIGNOFF PASS on `rxcfg_sc-131`,
+`rxcfg-131`, `rxcfg_sc-1200` and `rxcfg-1200`. Every project check passed on
+both builds; the summary of the last step, the fix tests, failed on a missing
+line although its make passed (see open items). The three function defects of
+release 1.3 and its grade are mended and each has a test that fails before and
+passes after: the same-slot commit order after a bank was freed as passed, the
+grant link and the register port across a one-cycle logic reset, and the RTL
+assertions that fired on legal resets. The BIST selects are timed in every
+functional mode at sign-off and in the hand-off constraints. CI judges each
+routed level of the grade with sign-off's layout and timing checks
+(`routed_sc`, `routed_top`); CI passes 20 of 20 steps in 1,705 s on a fresh clone of `1cc98bf` (run `ci-8`), against the aim of 30 minutes. Earlier releases stay signed off as listed in the release history
+(release 1.3 by `make-signoff-5` to `-7`, rebuilt to its hashes by
+`make-signoff-10`).
 
 Open:
 
-- Every draw leaves survivors that no port can show (test plan), and no check was added for the grade's. The grade's top caught 27 of 30 in `make-signoff-9`, one above the bar, and 26 in every run before the reset fix: the strobe input's reset of `lane0_valid` is a proof that ends near sign-off's processor-time limit, and it ended within it once the ingress changed; where it is cut off again the top is back at exactly 26. The draw depends on the RTL's text, not on the build's path: every run on record drew the same mutants for the same RTL, and no proof on record can lower the count (testbench notes, mutants of the 1.2 GHz grade).
-- The two benches behind record `port-cycles-1` (a port monitor beside the locked bench, and a lane-alone bench) are not committed.
-- Release 1.3's refusal window covers a slow request synchronizer only while the link stays below 0.116 ns. The grade covers the link's full bound.
-- Flat timing reads the grade's worst setup at +6.0 ps, against +18.1 ps in the top's own sign-off; the flow's own final report also reads +6 ps, on a clock gate's enable in lane 0's rate matcher. Which path flat timing reads and why the two differ was not traced.
+- Run `make-signoff-10` ended FAIL on its last step: the rules `fix-tests` and `fix-tests-before` passed (make exited 0, both closing lines in the log), but the step's summary looked for a PASS line that they do not print. The summary is mended in `1cc98bf` and the rules were run again in the same build; a whole `make signoff` of the mended script was not run.
+- Mutants: both tops catch exactly 26 of 30, the bar. Their four survivors are release 1.3's known ones (testbench notes); the `lane0_valid` proof that gave the grade 27 before is cut off at the time limit again. The partitions leave two survivors not yet analysed: the TB pipeline's `hdr_we` (`state == FINISH` stuck at 1, both builds) and release 1.3.1's `leading_one` term `higher || product[i]`; no test was added for them.
+- `bank_order` runs on lane 0. Lanes 1 to 3 use the same bank module but the fix is not tested on them at the ports. `reset_late` forces a register inside the design, so it runs in `make fix-tests` and CI but not in sign-off's bench or gate-level runs, and its `a_on_outputs` case fails only in Poppy, not in Verilator.
+- CI's routed checks are those that the requirements name and leave out sign-off's `electrical`, which found the scan enable tree's slew in this release; CI builds the grade only, and release 1.3.1's layouts are judged by `make signoff`.
+- `make fix-tests-before` takes the grade's patch as released from the repository's history (commit `bba2de8`), so it needs a clone with that history.
+- Release 1.3.1's refusal window covers a slow request synchronizer only while the link stays below 0.116 ns, as release 1.3's (the grade covers the link's full bound).
 - The grade's partition is 51 ps short at synthesis into the register ports, which placement closes.
-- Release 1.3: a core reset of two cycles whose fall the core's synchronizer takes a cycle late reaches it as one cycle, and the grant link can take a record at the edge where the logic captures reset (found by a copy of the reset-skew bench, not committed, on release 1.3's RTL; the grade is fixed). A reset pulse shorter than the specification allows fires `a_on_outputs`. REVISION's taps cost slack (`response_error` is the top's worst in flat timing, +12.4 ps). Two dead cells are tied low, release 1.2's scan patterns must be generated again, and the frozen tree's fast-corner skew stays 19.5 ps.
-- Release 1.2: `lte_crs_alt` written across a grant's acceptance is tested on lane 0 only, with no grants queued behind a full bank. The tree builder copies gates below 8 flip-flops. Sign-off counts port budgets about 34 ps off the mean clock arrival at the slow corner, and flat timing clocks the partition 20 ps ahead of the top's balance report (record `flat-timing-1`).
+- The port-cycles benches behind record `port-cycles-1` are not committed.
+- Release 1.2: `lte_crs_alt` written across a grant's acceptance is tested on lane 0 only, with no grants queued behind a full bank. The tree builder copies gates below 8 flip-flops. Sign-off counts port budgets about 34 ps off the mean clock arrival at the slow corner (record `flat-timing-1`).
+- Release 1.3 as released keeps its defects (release history); it is superseded by release 1.3.1.
 
 ## Building and signing off
 
@@ -81,9 +105,11 @@ versions and every rule that runs them are in [Tools](tools/README.rst).
 |---|---|
 | `make model-test`, `make vectors` | the reference model's tests; the vectors from the model |
 | `make sim RUN='+test=basic'` | one testbench run on the RTL |
+| `make fix-src fix-synth fix-sc fix-top` | release 1.3.1 from its patched sources to GDS in `build/fix/` |
 | `make grade-src grade-synth grade-sc grade-top` | the grade from its patched sources to GDS in `build/grade/` |
+| `make fix-tests fix-tests-before` | the four tests of release 1.3.1's fixes on both builds, and on release 1.3 and the grade as released, where each must fail |
 | `make grade-bridge-window grade-reset-skew` | the grade's register-port refusal window and its grant link across a skewed core reset, each in a short bench; `grade-bridge-window-release` and `grade-reset-skew-bad` must see their bad inputs fail |
-| `make signoff` | release 1.1's, 1.2's and 1.3's layouts held to the GDS hashes of `make-signoff-3`, `-4` and `-7`, the grade laid out and held to `grade-layout-11`'s, sign-off of `rxcfg_sc-1200` and `rxcfg-1200`, and every project check (`build/signoff_summary.txt`) |
+| `make signoff` | release 1.3 rebuilt and held to the GDS hashes of `make-signoff-7` (with releases 1.1 and 1.2 on the way), release 1.3.1 and the grade laid out and held to the hashes of `fix-layout-3` and `grade-layout-13`, sign-off of `rxcfg_sc-131`, `rxcfg-131`, `rxcfg_sc-1200` and `rxcfg-1200`, and every project check on both builds (`build/signoff_summary.txt`); `RECORD=1` renews their rows of `runs/signoff.csv` |
 | `make signoff-1.3`, `signoff-1.2`, `signoff-1.1`, `signoff-base` | each earlier release signed off again from the same sources (`build/signoff_1.3_summary.txt` and so on) |
 | `bash .ci/run` | what CI runs on every change |
 
@@ -95,7 +121,7 @@ edit that is undone later still redoes its stages once.
 
 | folder | contents |
 |---|---|
-| `rtl/`, `eco/` | the released RTL (locked); the patches of ECO 1, ECO 2 and the grade |
+| `rtl/`, `eco/` | the released RTL (locked); the patches of ECO 1, ECO 2, release 1.3.1 and the grade |
 | `tb/`, `model/`, `tests/` | testbench and test plan, reference model, vectors and benches |
 | `constraints/`, `flow/`, `upf/`, `signoff/` | SDC, layout scripts, power intent, sign-off configurations |
 | `doc/` | specification, interface, microarchitecture, floorplan, integration, design review, [release history](doc/release_history.rst) |
